@@ -88,7 +88,15 @@ foreach entry $::macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper -hold
+# the tree as built, so that a repair can be tried again from it
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+# The SRAM inputs need 50 ps of hold at every corner. The platform bars the
+# hold buffers (HB*xp67) with every other *xp* cell; freed here, one of them
+# does the work of two or three plain buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Past about 1,500 iterations the repair slowed to a few a minute (run 9),
+# so it stops there and the rest is left to the routed database.
+repair_timing_helper -hold -max_iterations 1500
 detailed_placement
 check_placement -verbose
 global_connect

@@ -112,3 +112,8 @@ check-place-test: place
 	done
 	@grep -E "STA-[0-9]+\] .*'[^']*' not found" $(flow_logs)/check_place_faults.log > /dev/null || { echo "check-place-test: the unmatched port was not reported"; exit 1; }
 	@echo "check-place-test: every planted fault was reported"
+
+# hold and setup by kind of endpoint on the tree as built, before hold repair
+tree-report:
+	$(flow_make) run RUN_SCRIPT=$(flow_project)/flow/report_tree.tcl RUN_LOG_NAME_STEM=report_tree \
+	  REPORT_DB=$(flow_results)/4_1_cts_tree.odb
