@@ -88,6 +88,7 @@ foreach entry $::macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] cts_balance.tcl]
 # the tree as built, so that a repair can be tried again from it
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # The SRAM inputs need 50 ps of hold at every corner. The platform bars the

@@ -53,7 +53,7 @@ place: global-place
 	$(call flow_stage,place,,placement,global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb)
 
 cts: place
-	$(call flow_stage,cts,$(addprefix $(flow_project)/flow/,cts_pre.tcl cts_post.tcl),clock,place,do-cts,4_cts.odb)
+	$(call flow_stage,cts,$(addprefix $(flow_project)/flow/,cts_pre.tcl cts_post.tcl cts_balance.tcl),clock,place,do-cts,4_cts.odb)
 
 route: cts
 	$(call flow_stage,route,,routing,cts,do-route,5_route.odb)
