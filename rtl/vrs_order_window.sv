@@ -238,7 +238,10 @@ module vrs_order_window #(
   logic pick_clk;
   logic pick_load;
 
-  assign pick_load = (|grant) | ~rst_n;
+  // a grant exists exactly when a pick may go and some entry is eligible; this
+  // form skips the round-robin select, through which the gate enable missed
+  // setup by 142 ps after the clock tree (run 9)
+  assign pick_load = (pick_go & (|eligible)) | ~rst_n;
 
   vrs_clock_gate u_pick_gate (
     .clk        (clk_g[1]),
