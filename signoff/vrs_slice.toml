@@ -1,5 +1,7 @@
 include = "signoff/vrs_slice.limits.toml"
 design = "design.json"
+# one flat level of about 60,000 instances: every tool gets three times its usual time
+patience = 3
 
 # the group clocks come from one tester timing set, 1.25 ns apart
 related_clocks = [["scan_clk_g0", "scan_clk_g1", "scan_clk_g2", "scan_clk_g3"]]
