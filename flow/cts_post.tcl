@@ -95,11 +95,11 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # hold buffers (HB*xp67) with every other *xp* cell; freed here, one of them
 # does the work of two or three plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-# Past about 1,470 iterations and 2,950 buffers the repair slowed to a few
-# iterations a minute (runs 9 and 11), and -max_iterations did not stop it;
-# the buffer count does, at 4.5% of the instances. The rest is left to the
-# routed database.
-repair_timing_helper -hold -max_buffer_percent 4.5
+# The repair's first pass over the failing endpoints takes 10 to 15 minutes;
+# its second went at a few endpoints a minute in runs 9, 11 and 12, and
+# neither -max_iterations nor the buffer limit stops it inside a pass. One
+# pass is made here, and the rest is left to the routed database.
+repair_timing_helper -hold -max_passes 1
 detailed_placement
 check_placement -verbose
 global_connect
