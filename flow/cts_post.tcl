@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set margin [expr {3 * [$block getDbUnitsPerMicron]}]
 set count 0
+set ::sram_clock_levels 2
 foreach entry $::macro_clocks {
   lassign $entry inst root
   if {![dict exists $leaves $root]} {
@@ -63,6 +64,23 @@ foreach entry $::macro_clocks {
   if {$leaf_driver eq "" || [[$leaf_driver findITerm A] getNet] eq "NULL"} {
     error "cts: no leaf buffer drives [$best getName]"
   }
+  # The SRAM inputs need 50 ps of hold at every corner, and the SRAM writes
+  # had 82 ps of setup to spare after the tree of run 9: the SRAM's clock is
+  # taken two buffer levels above the registers' leaf net, so that it arrives
+  # about 60 ps (slow corner) before theirs.
+  set tap [[$leaf_driver findITerm A] getNet]
+  for {set level 0} {$level < $::sram_clock_levels} {incr level} {
+    set upper ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq "" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
+      break
+    }
+    set tap [[$upper findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$count"]
   set bbox [$inst getBBox]
   if {[$bbox yMin] > [[$block getCoreArea] yMin] + $margin} {
@@ -72,34 +90,28 @@ foreach entry $::macro_clocks {
   }
   $buffer setLocation [expr {int($px)}] $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm A] connect $tap
   set net [odb::dbNet_create $block "sram_clk_$count"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  puts "cts: [$inst getName] clocked beside [$leaf_driver getName]"
+  puts "cts: [$inst getName] clocked from [$tap getName], $level levels above [$leaf_driver getName]"
   incr count
 }
 
-# port budgets follow the built tree; hold is repaired at both corners in
-# the functional and test clocks together. Setup repair at this size ran for
-# over 25 minutes without finishing a pass, so setup is left to the RTL and
-# the ECO stage.
+# Port budgets follow the built tree. Setup repair at this size ran for over
+# 25 minutes without finishing a pass (run 5), so setup is left to the RTL
+# and the ECO stage.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] cts_balance.tcl]
 # the tree as built, so that a repair can be tried again from it
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-# The SRAM inputs need 50 ps of hold at every corner. The platform bars the
-# hold buffers (HB*xp67) with every other *xp* cell; freed here, one of them
-# does the work of two or three plain buffers.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-# The repair's first pass over the failing endpoints takes 10 to 15 minutes;
-# its second went at a few endpoints a minute in runs 9, 11 and 12, and
-# neither -max_iterations nor the buffer limit stops it inside a pass. One
-# pass is made here, and the rest is left to the routed database.
-repair_timing_helper -hold -max_passes 1
+# Hold is not repaired here. The repair ran for 10 to 15 minutes and then
+# slowed to a few endpoints a minute inside its first pass (runs 9, 11 and
+# 12), and neither its iteration nor its buffer limit stops it there. Hold is
+# left to the ECO stage on the routed database.
 detailed_placement
 check_placement -verbose
 global_connect

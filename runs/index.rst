@@ -88,3 +88,33 @@ mode, unless the record says otherwise.
      -
      -
      - AXI-domain flops at the end of group 0's last chain (:doc:`r07_sram_clock_buffers`)
+   * - 8
+     - 582bef3
+     - clock tree, hold repair stopped
+     -
+     -
+     - -63.3
+     -
+     -
+     -
+     - hold buffers (``HB*xp67``) freed for the repair (:doc:`r08_hold_repair_stop`)
+   * - 9
+     - b81146a
+     - clock tree, hold repair stopped
+     - -64.4 (tree, before repair)
+     - -14.8
+     - -39.9
+     -
+     -
+     -
+     - core-clock groups balanced, repair capped, pick gate enable (:doc:`r09_group_skew`)
+   * - 10
+     - b81146a
+     - clock tree, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - superseded by the balanced tree (:doc:`r09_group_skew`)
