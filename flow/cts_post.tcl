@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set margin [expr {3 * [$block getDbUnitsPerMicron]}]
 set count 0
-set ::sram_clock_levels 2
+set ::sram_clock_levels 1
 foreach entry $::macro_clocks {
   lassign $entry inst root
   if {![dict exists $leaves $root]} {
@@ -66,8 +66,9 @@ foreach entry $::macro_clocks {
   }
   # The SRAM inputs need 50 ps of hold at every corner, and the SRAM writes
   # had 82 ps of setup to spare after the tree of run 9: the SRAM's clock is
-  # taken two buffer levels above the registers' leaf net, so that it arrives
-  # about 60 ps (slow corner) before theirs.
+  # taken one buffer level above the registers' leaf net, so that it arrives
+  # about 30 ps (slow corner) before theirs. Two levels reached the root of
+  # the smaller trees, up to 95 ps early.
   set tap [[$leaf_driver findITerm A] getNet]
   for {set level 0} {$level < $::sram_clock_levels} {incr level} {
     set upper ""

@@ -35,7 +35,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth synth-netlist floorplan global-place place cts route final gds ci-place ci-floorplan ci-early place-report check-floorplan-test check-place-test
+.PHONY: synth synth-netlist floorplan global-place place cts route eco final gds tree-report ci-place ci-floorplan ci-early place-report check-floorplan-test check-place-test
 
 synth-netlist:
 	$(call flow_stage,synth-netlist,$(FLOW_RTL),design libraries synthesis,,do-yosys-canonicalize do-yosys,1_2_yosys.v)
@@ -117,3 +117,21 @@ check-place-test: place
 tree-report:
 	$(flow_make) run RUN_SCRIPT=$(flow_project)/flow/report_tree.tcl RUN_LOG_NAME_STEM=report_tree \
 	  REPORT_DB=$(flow_results)/4_1_cts_tree.odb
+
+# ECO on the routed database: hold repair in single passes on extracted
+# parasitics, then incremental global and detailed routing of the changed
+# nets. Its database (5_eco.odb) does not feed the final stage yet.
+eco_passes ?= 3
+eco: route
+	@mkdir -p $(flow_stamps)
+	@hash=$$( { cat $(flow_stamps)/route.sha $(flow_project)/flow/eco.tcl; echo $(eco_passes); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(flow_results)/5_eco.odb ] && [ "$$(cat $(flow_stamps)/eco.sha 2>/dev/null)" = "$$hash" ]; then \
+	  echo "flow: eco is up to date"; \
+	else \
+	  rm -f $(flow_stamps)/eco.sha; start=$$(date +%s); \
+	  $(flow_make) run RUN_SCRIPT=$(flow_project)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	    ECO_DB_IN=$(flow_results)/5_route.odb ECO_DB_OUT=$(flow_results)/5_eco.odb \
+	    ECO_HOLD_PASSES=$(eco_passes) ECO_HOLD_MARGIN=10 && \
+	  echo $$hash > $(flow_stamps)/eco.sha && \
+	  echo "flow: eco took $$(( $$(date +%s) - start )) s" | tee -a $(flow_stamps)/times.txt; \
+	fi
