@@ -54,6 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/grt_pre.tcl
 
 # reporting
 export SKIP_REPORT_METRICS = 1

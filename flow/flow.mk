@@ -56,7 +56,7 @@ cts: place
 	$(call flow_stage,cts,$(addprefix $(flow_project)/flow/,cts_pre.tcl cts_post.tcl cts_balance.tcl),clock,place,do-cts,4_cts.odb)
 
 route: cts
-	$(call flow_stage,route,,routing,cts,do-route,5_route.odb)
+	$(call flow_stage,route,$(flow_project)/flow/grt_pre.tcl,routing,cts,do-route,5_route.odb)
 
 final: route
 	$(call flow_stage,final,$(flow_project)/flow/final_rc.tcl,finishing,route,do-finish,6_final.odb)
