@@ -118,3 +118,23 @@ mode, unless the record says otherwise.
      -
      -
      - superseded by the balanced tree (:doc:`r09_group_skew`)
+   * - 11
+     - 4b56d7f
+     - clock tree, hold repair stopped
+     -
+     -
+     - -41.5
+     -
+     -
+     -
+     - repair limits act only between passes (:doc:`r11_balanced_tree`)
+   * - 12
+     - b62de6c (synthesis to placement), 4373884 (clock tree on)
+     - detailed route, stopped in its second iteration
+     - -130.5 (tree, before repair)
+     - -17.1
+     - -71.4 (tree, no repair)
+     - 0 (global route); 21,915 violations after the first detailed iteration
+     -
+     -
+     - global-route layer adjustments, eligibility registered a cycle ahead, SRAM clock offset per SRAM (:doc:`r12_first_signoff`)

@@ -11,11 +11,19 @@ ASAP7 at 1.1 GHz, with eleven SRAM macros.
 
 ![Placed layout: macros grey, bank channels hatched, flops blue, logic green, clock gates red, pins yellow](runs/placement.png)
 
-The block is not signed off. It is placed with its sixteen scan chains
-stitched, with timing met at the slow corner before the clock tree. The clock
-trees are built, and hold repair after them has not yet converged (runs 6 and
-7 found two causes, both fixed in the scripts since). Routing, GDS and the
-complete sign-off in every mode have not been reached.
+The block is not signed off. The first complete pass (run 12, `make
+signoff` from a clean clone) built the clock trees, balanced the four
+core-clock groups and reached detailed routing, which was stopped in its
+second iteration with 21,915 violations, mostly on M2 and M3, before GDS and
+the sign-off command's layout and timing checks. On the clock-tree database
+the sign-off command's logic checks pass: size, structure, equivalence with
+the synthesised netlist (functional mode), equivalence with the RTL (56 of
+39,295 compare points by 20,000 random cycles, the rest by proof), crossings
+and the gate-level bench. Setup after the tree misses by 130 ps at the pick register's clock
+gate and 97 ps on the window's row registers (an RTL change is called for),
+and hold is not repaired yet (the repair after the tree stalls; the ECO stage
+is to take it over).
+
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
 
@@ -30,15 +38,18 @@ apply.
 | Global-route overflow after placement | none | 0 (545 of 777 M3 tracks used at the result-store channel mouth) | run 4, 9d520ba |
 | Scan groups | flop counts within 10% of each other | 3,173 / 3,156 / 3,041 / 3,139 (4.3%) | run 4, 9d520ba |
 | Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 794 flops; shift simulation passes on the placed netlist | run 4, 9d520ba |
-| `drain_cycles` | at most 272 | 265 | bench, f2fb2c2 |
-| `quad_cycles` | at most 528 | 512 | bench, f2fb2c2 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, 9d520ba |
-| Coverage | 90% of lines and branches | passes (`signoff --only coverage`) | 9d520ba |
-| Gate-level bench | every run from three random starts and all ones | 24 of 24 on a synthesized netlist and the placed netlist of run 4 | `signoff --only gatesim`, 582bef3 |
-| Structure and crossings | no unlisted constant, unread input or crossing | pass on the placed netlist | `signoff --only structure,crossings`, ec064c8 |
-| Setup after the clock tree | met at SS | -121 ps on a window clock-gate enable, RTL changed since | run 5 |
-| Hold after the clock tree | met at SS and FF in every mode | not converged yet: -86 ps, TNS -37 ns after 5,455 buffers (causes found and fixed since) | runs 6 and 7 |
-| Routing, IR on the routed block, DRC, LVS | the specification's | not reached yet | |
+| `drain_cycles` | at most 272 | 265 | bench, b62de6c |
+| `quad_cycles` | at most 528 | 512 | bench, b62de6c |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, b62de6c |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches (`signoff --only coverage`, in CI) | b62de6c |
+| Gate-level bench | every run from three random starts and all ones | 24 of 24 on the synthesized netlist and the clock-tree netlist of run 12 | `signoff --only gatesim -D final=4_cts`, 4373884 |
+| Structure and crossings | no unlisted constant, unread input or crossing | pass on the clock-tree netlist of run 12 | `signoff --only structure,crossings -D final=4_cts`, 4373884 |
+| Setup after the clock tree | met at SS | -130.5 ps at the pick register's clock-gate enable, -97.2 ps on window row registers, -88.9 ps at a tile-memory bank's chip enable; 798 failing endpoints, TNS -17.1 ns (placement parasitics, before any repair) | run 12, 4373884 |
+| Core-clock group skew | | group means 397.9 / 390.9 / 407.6 / 389.3 ps at SS, balanced by the flow to within 16 ps (was 48 ps in run 9) | run 12, 4373884 |
+| Hold after the clock tree | met at SS and FF in every mode | not repaired: worst -41.8 ps at FF and -71.4 ps at SS, 2,000 endpoints at FF (the repair after the tree stalls, runs 9 to 12; ECO stage written, not yet run) | run 12, 4373884 |
+| Logic checks on the clock-tree database | pass | size, structure, equiv, rtl, crossings, gatesim pass (`signoff --only ... -D final=4_cts`) | run 12, 4373884 |
+| Global route | no overflow | 0 on every layer, 21.3% of resources, 563,720 um | run 12, 4373884 |
+| Detailed route, GDS, IR on the routed block, DRC, LVS, timing at SS/TT/FF | the specification's | not reached: detailed route stopped in its second iteration with 21,915 violations | run 12, 4373884 |
 
 Runs are recorded in `runs/`, one record for each run that decided something.
 
@@ -73,6 +84,8 @@ writes no check of its own where `signoff` has one.
 | `make vectors` | Regenerates the testbench vectors from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes |
 | `make place-report` | Placed timing, cell mix, global route and the demand across the result-store channel mouth |
+| `make tree-report` | Failing setup and hold endpoints by kind (SRAM pin, flop, scan input, clock gate) on the clock tree as built, before any repair |
+| `make eco` | The ECO stage on the routed database: hold repair in single passes on extracted parasitics, then incremental global and detailed routing of the changed nets (`5_eco.odb`); it does not feed the final stage yet |
 | `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share |
 | `make scan-shift`, `make reset-x` | The project's own scan shift simulation on the routed netlist and four-state reset simulation, each with a test on a planted fault (`-test` targets) |
 
