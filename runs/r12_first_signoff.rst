@@ -59,6 +59,12 @@ change: the eligibility registered a cycle ahead.
 Global route: no overflow on any layer, 21.3% of the resources used,
 563,720 um of wire, 48,124 nets.
 
+The clock-tree database (``flow/picture.py``; macros grey, bank channels
+hatched, flops blue, logic green, clock gates and clock buffers red, pins
+yellow):
+
+.. image:: r12_clock_tree.png
+
 Logic checks on the clock-tree database
 ---------------------------------------
 

@@ -9,7 +9,7 @@ into an eight-bank tile memory in API order for overlapping pixels. At bin end
 the tile memory streams out to the resolve unit. The block is one flat level in
 ASAP7 at 1.1 GHz, with eleven SRAM macros.
 
-![Placed layout: macros grey, bank channels hatched, flops blue, logic green, clock gates red, pins yellow](runs/placement.png)
+![Clock-tree database of run 12: macros grey, bank channels hatched, flops blue, logic green, clock gates and clock buffers red, pins yellow](runs/r12_clock_tree.png)
 
 The block is not signed off. The first complete pass (run 12, `make
 signoff` from a clean clone) built the clock trees, balanced the four
