@@ -138,3 +138,13 @@ mode, unless the record says otherwise.
      -
      -
      - global-route layer adjustments, eligibility registered a cycle ahead, SRAM clock offset per SRAM (:doc:`r12_first_signoff`)
+   * - 13
+     - 13636a8
+     - detailed route, stopped in its first iteration
+     -
+     -
+     -
+     - 0 (global route); 7,979 violations at 80% of the first detailed iteration, against 11,465 in run 12
+     -
+     -
+     - global-route layer adjustments kept (:doc:`r13_layer_adjustment`)

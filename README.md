@@ -22,7 +22,10 @@ the synthesised netlist (functional mode), equivalence with the RTL (56 of
 and the gate-level bench. Setup after the tree misses by 130 ps at the pick register's clock
 gate and 97 ps on the window's row registers (an RTL change is called for),
 and hold is not repaired yet (the repair after the tree stalls; the ECO stage
-is to take it over).
+is to take it over). Run 13, with the global route moved up from M2 and M3
+(`flow/grt_pre.tcl`), had about 30% fewer detailed-route violations at each
+point of the first iteration, and was stopped at 90% of that iteration. Every open
+item stands in `signoff/pending`.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
