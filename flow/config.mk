@@ -65,7 +65,15 @@ export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 export FLOW_SDC = $(project_dir)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 15
+# setup slack (ps) that the hold repair after the tree leaves for routing
+export CTS_SETUP_RESERVE = 20
 export SETUP_SLACK_MARGIN = 0
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
+
+# eco
+# hold repair on the routed database (flow/eco.tcl, flow/hold_fix.tcl), in ps
+export ECO_HOLD_ROUNDS = 4
+export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_RESERVE = 10

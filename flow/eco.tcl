@@ -1,8 +1,10 @@
-# ECO on the routed database: hold repair at both corners on extracted
-# parasitics, then legalisation, incremental global route and detailed route
-# of the nets that changed. Reads ECO_DB_IN and writes ECO_DB_OUT.
+# ECO on the routed database: hold repair at both corners, legalisation,
+# incremental global and detailed route of the nets that changed, fill.
+# Reads ECO_DB_IN (the detailed router's database, without fill) and writes
+# ECO_DB_OUT, which the final stage reads.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] hold_fix.tcl]
 read_db $::env(ECO_DB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -11,6 +13,8 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(PRE_FINAL_REPORT_TCL)
 set block [ord::get_db_block]
 set work [file dirname $::env(ECO_DB_OUT)]
+set eco_margin $::env(ECO_HOLD_MARGIN)
+set eco_reserve $::env(ECO_SETUP_RESERVE)
 
 proc eco_report {label} {
   foreach {corner delay} {slow max slow min fast min} {
@@ -30,11 +34,15 @@ proc eco_report {label} {
   }
 }
 
-# extracted parasitics, as the final report takes them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $work/eco_before.spef
-read_spef $work/eco_before.spef
+proc eco_extract {name} {
+  global work
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $work/$name.spef
+  read_spef $work/$name.spef
+}
+
+eco_extract eco_before
 eco_report "routed, extracted"
 
 # what each instance is before the repair
@@ -49,20 +57,20 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 } else {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-set_dont_use [get_lib_cells *x1p*_ASAP7_75t_*]
-# The repair's second pass runs at a few endpoints a minute (runs 9 to 12),
-# so single passes are made one after another while they still gain.
-for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
-  set start [clock seconds]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 1 -verbose
-  puts "eco: hold pass $pass took [expr {[clock seconds] - $start}] s"
-}
-detailed_placement
+eco_report "global-route parasitics, before the repair"
+
+# delay cells from the menu in flow/hold_fix.tcl (the platform bars the HB
+# cells; the repair frees the ones that it uses)
+set start [clock seconds]
+hold_fix_run $::env(ECO_HOLD_ROUNDS) $eco_margin $eco_reserve $hold_fix_menu \
+  {estimate_parasitics -global_routing} eco_hold
+puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
+eco_report "global-route parasitics, after the repair"
 check_placement
 
 # the nets of every new, moved or resized instance lose their wires
@@ -95,7 +103,12 @@ dict for {name net} $touched {
 puts "eco: $changed instances new, moved or resized; $destroyed nets lose their wires"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $work/eco_drc.rpt -verbose 1 -droute_end_iter 64
+# the router runs again only on a changed design
+if {$changed > 0} {
+  set start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 64
+  puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -104,9 +117,6 @@ if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $work/eco_after.spef
-read_spef $work/eco_after.spef
+eco_extract eco_after
 eco_report "after the ECO, extracted"
 write_db $::env(ECO_DB_OUT)

@@ -30,7 +30,7 @@ define flow_stage
 	else \
 	  rm -f $(flow_stamps)/$(1).sha; \
 	  start=$$(date +%s); \
-	  $(flow_make) $(5) && echo $$hash > $(flow_stamps)/$(1).sha && \
+	  $(flow_make) $(7) $(5) && echo $$hash > $(flow_stamps)/$(1).sha && \
 	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(flow_stamps)/times.txt; \
 	fi
 endef
@@ -53,13 +53,16 @@ place: global-place
 	$(call flow_stage,place,,placement,global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb)
 
 cts: place
-	$(call flow_stage,cts,$(addprefix $(flow_project)/flow/,cts_pre.tcl cts_post.tcl cts_balance.tcl),clock,place,do-cts,4_cts.odb)
+	$(call flow_stage,cts,$(addprefix $(flow_project)/flow/,cts_pre.tcl cts_post.tcl cts_balance.tcl hold_fix.tcl),clock,place,do-cts,4_cts.odb)
 
+# Global and detailed route; fill and the hold ECO follow in the eco stage.
+# The detailed router is the longest step (about an hour a pass at eight
+# threads, run 12), so this stage alone runs on twelve pinned threads.
 route: cts
-	$(call flow_stage,route,$(flow_project)/flow/grt_pre.tcl,routing,cts,do-route,5_route.odb)
+	$(call flow_stage,route,$(flow_project)/flow/grt_pre.tcl,routing,cts,do-5_1_grt do-5_2_route,5_2_route.odb,NUM_CORES=12)
 
-final: route
-	$(call flow_stage,final,$(flow_project)/flow/final_rc.tcl,finishing,route,do-finish,6_final.odb)
+final: eco
+	$(call flow_stage,final,$(flow_project)/flow/final_rc.tcl,finishing,eco,do-finish,6_final.odb)
 
 gds: final
 	$(call flow_stage,gds,,finishing,final,do-gds,6_final.gds)
@@ -118,20 +121,10 @@ tree-report:
 	$(flow_make) run RUN_SCRIPT=$(flow_project)/flow/report_tree.tcl RUN_LOG_NAME_STEM=report_tree \
 	  REPORT_DB=$(flow_results)/4_1_cts_tree.odb
 
-# ECO on the routed database: hold repair in single passes on extracted
-# parasitics, then incremental global and detailed routing of the changed
-# nets. Its database (5_eco.odb) does not feed the final stage yet.
-eco_passes ?= 3
+# ECO on the routed database: delay cells for the endpoints that miss hold
+# after routing (flow/hold_fix.tcl), legalisation, incremental global and
+# detailed routing of the changed nets, fill, and the database that the final
+# stage reads (5_route.odb with 5_route.sdc).
 eco: route
-	@mkdir -p $(flow_stamps)
-	@hash=$$( { cat $(flow_stamps)/route.sha $(flow_project)/flow/eco.tcl; echo $(eco_passes); } | sha256sum | cut -c1-64 ); \
-	if [ -f $(flow_results)/5_eco.odb ] && [ "$$(cat $(flow_stamps)/eco.sha 2>/dev/null)" = "$$hash" ]; then \
-	  echo "flow: eco is up to date"; \
-	else \
-	  rm -f $(flow_stamps)/eco.sha; start=$$(date +%s); \
-	  $(flow_make) run RUN_SCRIPT=$(flow_project)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	    ECO_DB_IN=$(flow_results)/5_route.odb ECO_DB_OUT=$(flow_results)/5_eco.odb \
-	    ECO_HOLD_PASSES=$(eco_passes) ECO_HOLD_MARGIN=10 && \
-	  echo $$hash > $(flow_stamps)/eco.sha && \
-	  echo "flow: eco took $$(( $$(date +%s) - start )) s" | tee -a $(flow_stamps)/times.txt; \
-	fi
+	$(call flow_stage,eco,$(addprefix $(flow_project)/flow/,eco.tcl hold_fix.tcl final_rc.tcl grt_pre.tcl),eco,route,run RUN_SCRIPT=$(flow_project)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco,5_route.odb,NUM_CORES=12 ECO_DB_IN=$(flow_results)/5_2_route.odb ECO_DB_OUT=$(flow_results)/5_route.odb)
+	@cp $(flow_results)/5_1_grt.sdc $(flow_results)/5_route.sdc
