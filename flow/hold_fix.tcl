@@ -38,7 +38,7 @@ set hold_fix_menu {
 proc hold_fix_failing {corner margin} {
   global hold_fix_pin
   set failing [dict create]
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$margin * 1e-12}] \
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                   -group_path_count 1000000 -endpoint_path_count 1] {
     set pin [$path pin]
     set name [get_full_name $pin]
