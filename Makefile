@@ -4,6 +4,8 @@ export TMPDIR := /tmp
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 CONFIG := signoff/vrs_slice.toml
 
 .PHONY: all ci test bench-check vectors vectors-check model-test lint model signoff
@@ -45,7 +47,7 @@ bench-check:
 # corner, and the project's own checks; every part runs, and any failure fails
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/vrs_slice || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/vrs_slice || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift scan-shift-test reset-x reset-x-test ir ir-test targets targets-test || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(flow_results)/6_final.v CHECKS_WORK=build/checks/routed || status=1; \
 	exit $$status

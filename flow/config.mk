@@ -65,7 +65,11 @@ export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 export FLOW_SDC = $(project_dir)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 15
-# setup slack (ps) that the hold repair after the tree leaves for routing
+# the hold repair after the tree (flow/hold_fix.tcl), in ps: the hold slack
+# that it aims at on placement parasitics, over the SDC's 8 ps of hold
+# uncertainty (at 15 ps it took 9,653 endpoints and 10,103 cells in its first
+# round, run 14's first start), and the setup slack that it leaves for routing
+export CTS_HOLD_MARGIN = 5
 export CTS_SETUP_RESERVE = 20
 export SETUP_SLACK_MARGIN = 0
 

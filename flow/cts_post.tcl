@@ -112,11 +112,10 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # Hold: the resizer's repair ran for 10 to 15 minutes and then slowed to a
 # few endpoints a minute inside its first pass (runs 9, 11 and 12), and
 # neither its iteration nor its buffer limit stops it there. Delay cells go in
-# by flow/hold_fix.tcl instead, on placement parasitics with the flow's hold
-# margin, keeping setup slack for the routed wires; the ECO stage repairs
-# what routing changes.
+# by flow/hold_fix.tcl instead, on placement parasitics, keeping setup slack
+# for the routed wires; the ECO stage repairs what routing changes.
 source [file join [file dirname [info script]] hold_fix.tcl]
-hold_fix_run 4 $::env(HOLD_SLACK_MARGIN) $::env(CTS_SETUP_RESERVE) $hold_fix_menu \
+hold_fix_run 4 $::env(CTS_HOLD_MARGIN) $::env(CTS_SETUP_RESERVE) $hold_fix_menu \
   {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose
