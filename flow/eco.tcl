@@ -61,16 +61,19 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -allow_congestion
 global_route -start_incremental
-estimate_parasitics -global_routing
-eco_report "global-route parasitics, before the repair"
-
-# delay cells from the menu in flow/hold_fix.tcl (the platform bars the HB
-# cells; the repair frees the ones that it uses)
+# The repair times on the extracted parasitics: global-route parasitics read
+# 2,716 setup and 4,159 hold failures where placement parasitics read 798 and
+# 2,000 (run 13's clock-tree database). Nets that the repair changes lose
+# their extracted parasitics and count as pin loads until the extraction after
+# routing; the new nets are short, since each cell stands at its load.
+# The placer must hold the design before cells go in: insert_buffer stopped
+# on a floating-point exception in the placer otherwise.
+detailed_placement
+proc eco_keep_extracted {} {}
 set start [clock seconds]
-hold_fix_run $::env(ECO_HOLD_ROUNDS) $eco_margin $eco_reserve $hold_fix_menu \
-  {estimate_parasitics -global_routing} eco_hold
+hold_fix_run $::env(ECO_HOLD_ROUNDS) $eco_margin $eco_reserve $hold_fix_menu eco_keep_extracted eco_hold
 puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
-eco_report "global-route parasitics, after the repair"
+eco_report "extracted, changed nets as pin loads, after the repair"
 check_placement
 
 # the nets of every new, moved or resized instance lose their wires
