@@ -78,6 +78,6 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 
 # eco
 # hold repair on the routed database (flow/eco.tcl, flow/hold_fix.tcl), in ps
-export ECO_HOLD_ROUNDS = 4
+export ECO_HOLD_ROUNDS = 6
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_RESERVE = 10
