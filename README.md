@@ -85,11 +85,10 @@ writes no check of its own where `signoff` has one.
 | `make ci` | The test command: lint, the model's tests, the vector check, `signoff` lock, design, bench, coverage and mutants, the flow through detailed placement with the chains stitched, the placement check in func, shift and capture (no unconstrained endpoint or port, no constraint that matches nothing, fixed macros inside the core, every supply pin connected, a connected power grid), the floorplan check (outline, utilization, keep-outs, channels, pin sides, macro orientation, routing layers, scan flops, the sixteen chains and the group counts), both checks on planted faults, and `signoff run --early` on the placed database |
 | `make model` | The ordering-window model check (outside CI, about three minutes) |
 | `make vectors` | Regenerates the testbench vectors from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes. `cts` builds the trees, balances the core-clock groups and repairs hold with delay cells (`flow/hold_fix.tcl`); `route` is global and detailed routing on twelve threads; `eco` repairs the hold that routing leaves on extracted parasitics, routes the changed nets again and fills, and its database is the one that `final` reads |
 | `make place-report` | Placed timing, cell mix, global route and the demand across the result-store channel mouth |
 | `make tree-report` | Failing setup and hold endpoints by kind (SRAM pin, flop, scan input, clock gate) on the clock tree as built, before any repair |
-| `make eco` | The ECO stage on the routed database: hold repair in single passes on extracted parasitics, then incremental global and detailed routing of the changed nets (`5_eco.odb`); it does not feed the final stage yet |
-| `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share |
+| `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share |
 | `make scan-shift`, `make reset-x` | The project's own scan shift simulation on the routed netlist and four-state reset simulation, each with a test on a planted fault (`-test` targets) |
 
 `.ci/run` installs pytest and calls `make ci`. On eight threads it took 44
