@@ -45,72 +45,78 @@ proc eco_extract {name} {
 eco_extract eco_before
 eco_report "routed, extracted"
 
-# what each instance is before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-remove_fillers
-if {[info exists ::env(FASTROUTE_TCL)]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-}
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-pin_access
-global_route -allow_congestion
-global_route -start_incremental
-# The repair times on the extracted parasitics: global-route parasitics read
-# 2,716 setup and 4,159 hold failures where placement parasitics read 798 and
-# 2,000 (run 13's clock-tree database). Nets that the repair changes lose
-# their extracted parasitics and count as pin loads until the extraction after
-# routing; the new nets are short, since each cell stands at its load.
-# The placer must hold the design before cells go in: insert_buffer stopped
-# on a floating-point exception in the placer otherwise.
-detailed_placement
-proc eco_keep_extracted {} {}
-set start [clock seconds]
-hold_fix_run $::env(ECO_HOLD_ROUNDS) $eco_margin $eco_reserve $hold_fix_menu eco_keep_extracted eco_hold
-puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
-eco_report "extracted, changed nets as pin loads, after the repair"
-check_placement
-
-# the nets of every new, moved or resized instance lose their wires
-set touched [dict create]
+# With no rounds, the stage only fills the routed database and reports its
+# timing; the repair, the incremental global route and the detailed router
+# run only with rounds.
 set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
-      continue
-    }
+if {$::env(ECO_HOLD_ROUNDS) > 0} {
+  # what each instance is before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: $changed instances new, moved or resized; $destroyed nets lose their wires"
 
-global_route -end_incremental -allow_congestion
-# the router runs again only on a changed design
-if {$changed > 0} {
+  remove_fillers
+  if {[info exists ::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+  }
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  pin_access
+  global_route -allow_congestion
+  global_route -start_incremental
+  # The repair times on the extracted parasitics: global-route parasitics read
+  # 2,716 setup and 4,159 hold failures where placement parasitics read 798 and
+  # 2,000 (run 13's clock-tree database). Nets that the repair changes lose
+  # their extracted parasitics and count as pin loads until the extraction after
+  # routing; the new nets are short, since each cell stands at its load.
+  # The placer must hold the design before cells go in: insert_buffer stopped
+  # on a floating-point exception in the placer otherwise.
+  detailed_placement
+  proc eco_keep_extracted {} {}
   set start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 64
-  puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+  hold_fix_run $::env(ECO_HOLD_ROUNDS) $eco_margin $eco_reserve $hold_fix_menu eco_keep_extracted eco_hold
+  puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
+  eco_report "extracted, changed nets as pin loads, after the repair"
+  check_placement
+
+  # the nets of every new, moved or resized instance lose their wires
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] location master
+      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+        continue
+      }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $changed instances new, moved or resized; $destroyed nets lose their wires"
+
+  global_route -end_incremental -allow_congestion
+  # the router runs again only on a changed design
+  if {$changed > 0} {
+    set start [clock seconds]
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 64
+    puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -120,6 +126,8 @@ if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
-eco_extract eco_after
-eco_report "after the ECO, extracted"
+if {$changed > 0} {
+  eco_extract eco_after
+  eco_report "after the ECO, extracted"
+}
 write_db $::env(ECO_DB_OUT)
