@@ -148,3 +148,13 @@ mode, unless the record says otherwise.
      -
      -
      - global-route layer adjustments kept (:doc:`r13_layer_adjustment`)
+   * - 14
+     - b62de6c (synthesis to placement), 5a9d357 (clock tree and routing)
+     - detailed route, stopped in its fourth iteration
+     - -130.5 (tree, after the hold repair)
+     - -17.05
+     - -1.5 at FF (tree, placement parasitics)
+     - 0 (global route); 1,301 violations after the third detailed iteration
+     -
+     - 9,480 with taps (tree)
+     - hold repair by delay cells after the tree (``flow/hold_fix.tcl``); detailed routing must end within a session (:doc:`r14_hold_fix_routing`)

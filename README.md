@@ -9,22 +9,25 @@ into an eight-bank tile memory in API order for overlapping pixels. At bin end
 the tile memory streams out to the resolve unit. The block is one flat level in
 ASAP7 at 1.1 GHz, with eleven SRAM macros.
 
-![Clock-tree database of run 12: macros grey, bank channels hatched, flops blue, logic green, clock gates and clock buffers red, pins yellow](runs/r12_clock_tree.png)
+![Clock-tree database of run 14 with its hold repair: macros grey, bank channels hatched, flops blue, logic and hold cells green, clock gates and clock buffers red, pins yellow](runs/r14_clock_tree.png)
 
-The block is not signed off. The first complete pass (run 12, `make
-signoff` from a clean clone) built the clock trees, balanced the four
-core-clock groups and reached detailed routing, which was stopped in its
-second iteration with 21,915 violations, mostly on M2 and M3, before GDS and
-the sign-off command's layout and timing checks. On the clock-tree database
-the sign-off command's logic checks pass: size, structure, equivalence with
-the synthesised netlist (functional mode), equivalence with the RTL (56 of
-39,295 compare points by 20,000 random cycles, the rest by proof), crossings
-and the gate-level bench. Setup after the tree misses by 130 ps at the pick register's clock
-gate and 97 ps on the window's row registers (an RTL change is called for),
-and hold is not repaired yet (the repair after the tree stalls; the ECO stage
-is to take it over). Run 13, with the global route moved up from M2 and M3
-(`flow/grt_pre.tcl`), had about 30% fewer detailed-route violations at each
-point of the first iteration, and was stopped at 90% of that iteration. Every open
+The block is not signed off, and no routed database exists yet. Run 14 built
+the clock trees, balanced the four core-clock groups and repaired hold after
+the tree with delay cells (`flow/hold_fix.tcl`: 11,298 cells; on placement
+parasitics 9 endpoints remain at FF, worst -1.5 ps, none at SS, at no setup
+cost), and its detailed route was stopped in its fourth iteration with 1,301
+violations after the third: the first three iterations took 34, 54 and 45
+minutes on twelve threads, too slow to end within a working session. GDS,
+the sign-off command's layout, timing, power, IR, DRC and LVS checks, and the
+project's own checks on the routed netlist have not run. On the clock-tree
+database the sign-off command's logic checks pass (size, structure,
+equivalence with the synthesised netlist in functional mode, equivalence with
+the RTL with 56 of 39,295 compare points by random cycles and the rest by
+proof, crossings, the gate-level bench), as do its placement, grid and macro
+checks and the project's scan shift simulation of all sixteen chains. Setup
+after the tree misses by 130.5 ps at the pick register's clock gate, and by
+97 ps on the window's row registers in run 12's report of the same tree; an
+RTL change is called for. Every open
 item stands in `signoff/pending`.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
@@ -40,19 +43,20 @@ apply.
 | Placed utilization | 50 to 56% (floorplan check) | 52.8% | run 4, 9d520ba |
 | Global-route overflow after placement | none | 0 (545 of 777 M3 tracks used at the result-store channel mouth) | run 4, 9d520ba |
 | Scan groups | flop counts within 10% of each other | 3,173 / 3,156 / 3,041 / 3,139 (4.3%) | run 4, 9d520ba |
-| Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 794 flops; shift simulation passes on the placed netlist | run 4, 9d520ba |
+| Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 794 flops; shift simulation passes on the clock-tree netlist with the hold cells | run 14, 5a9d357 |
 | `drain_cycles` | at most 272 | 265 | bench, b62de6c |
 | `quad_cycles` | at most 528 | 512 | bench, b62de6c |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, b62de6c |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches (`signoff --only coverage`, in CI) | b62de6c |
-| Gate-level bench | every run from three random starts and all ones | 24 of 24 on the synthesized netlist and the clock-tree netlist of run 12 | `signoff --only gatesim -D final=4_cts`, 4373884 |
-| Structure and crossings | no unlisted constant, unread input or crossing | pass on the clock-tree netlist of run 12 | `signoff --only structure,crossings -D final=4_cts`, 4373884 |
-| Setup after the clock tree | met at SS | -130.5 ps at the pick register's clock-gate enable, -97.2 ps on window row registers, -88.9 ps at a tile-memory bank's chip enable; 798 failing endpoints, TNS -17.1 ns (placement parasitics, before any repair) | run 12, 4373884 |
-| Core-clock group skew | | group means 397.9 / 390.9 / 407.6 / 389.3 ps at SS, balanced by the flow to within 16 ps (was 48 ps in run 9) | run 12, 4373884 |
-| Hold after the clock tree | met at SS and FF in every mode | not repaired: worst -41.8 ps at FF and -71.4 ps at SS, 2,000 endpoints at FF (the repair after the tree stalls, runs 9 to 12; ECO stage written, not yet run) | run 12, 4373884 |
-| Logic checks on the clock-tree database | pass | size, structure, equiv, rtl, crossings, gatesim pass (`signoff --only ... -D final=4_cts`) | run 12, 4373884 |
-| Global route | no overflow | 0 on every layer, 21.3% of resources, 563,720 um | run 12, 4373884 |
-| Detailed route, GDS, IR on the routed block, DRC, LVS, timing at SS/TT/FF | the specification's | not reached: detailed route stopped in its second iteration with 21,915 violations | run 12, 4373884 |
+| Gate-level bench | every run from three random starts and all ones | 24 of 24 on the synthesized netlist and on run 14's clock-tree netlist with the hold cells | `signoff --only gatesim -D final=4_cts`, 5a9d357 |
+| Structure and crossings | no unlisted constant, unread input or crossing | pass on run 14's clock-tree netlist | `signoff --only structure,crossings -D final=4_cts`, 5a9d357 |
+| Setup after the clock tree and hold repair | met at SS | -130.5 ps at the pick register's clock-gate enable; 804 failing endpoints, TNS -17.05 ns (placement parasitics); run 12's tree report on the same tree before the hold repair: -97.2 ps on window row registers | run 14, 5a9d357 |
+| Core-clock group skew | | group means 398.5 / 414.2 / 408.8 / 413.5 ps at SS, within 16 ps (48 ps in run 9) | run 14, 5a9d357 |
+| Hold after the clock tree | met at SS and FF in every mode | repaired by 11,298 delay cells: 9 endpoints at FF, worst -1.5 ps, none at SS (placement parasitics, flow SDC); routed hold not reached | run 14, 5a9d357 |
+| Logic checks on the clock-tree database | pass | size, structure, equiv, rtl, crossings, gatesim pass; placement, grid and macros pass | run 14, 5a9d357 |
+| Utilization and SLVT share | 56% of the core; at most 35% SLVT cells | 57.64% with the hold cells (the 3:2 outline at 56% would be 224.37 x 149.58 um); SLVT 5.10% (`make targets` on the clock-tree database) | run 14, 5a9d357 |
+| Global route | no overflow | 0 on every layer, 25.2% of resources, 607,594 um | run 14, 5a9d357 |
+| Detailed route, GDS, IR on the routed block, DRC, LVS, timing at SS/TT/FF | the specification's | not reached: detailed route stopped in its fourth iteration with 1,301 violations after the third | run 14, 5a9d357 |
 
 Runs are recorded in `runs/`, one record for each run that decided something.
 
