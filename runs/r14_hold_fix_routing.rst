@@ -156,16 +156,39 @@ stopped there on a floating-point exception in the detailed placer until
 ``detailed_placement`` ran once before it (a single insertion then passed).
 The stage has not run on a routed database.
 
+Cell density after the tree
+---------------------------
+
+Standard-cell area over the free area of each 5 um bin of the clock-tree
+database (bins at least half free of macros; a throw-away ``openroad
+-python`` count, not a project check):
+
+.. code-block:: none
+
+   density   bins        density   bins
+    0-10%     338         50-60%    240
+   10-20%      26         60-70%    123
+   20-30%      40         70-80%     43
+   30-40%      53         80-90%     35
+   40-50%      87         90-100%    31
+   cell area in bins over 60%: 4251 of 9389 um2 (45.3%)
+
+The placer packed the cells at its target density of 0.56 where the logic
+wants them and left a third of the free bins nearly empty; the hold cells,
+put in at their loads after placement, took many bins of that band over 60%
+and some over 90%.
+
 Next
 ----
 
-- Detailed routing has to end within a session. The router's time and its
-  M2 end-of-line and M1 spacing violations point at cells packed side by
-  side in the dense band of the picture; lower placement density (the core
-  has room: 9,480 um2 of cells with taps in the 23,121 um2 of core that the
-  macros leave, channels and keep-outs included)
-  and a site of padding beside each cell are the next trial, judged by the
-  first iteration's violations and time, with the iterations capped so that a
-  database always comes out.
+- Detailed routing has to end within a session. Its time and its M2
+  end-of-line and M1 spacing violations point at the cells packed side by
+  side in that band (not confirmed: the router wrote no marker locations
+  before it was stopped). A lower placement density, so that the band stays
+  under about 60% with the hold cells in (the core has room: 9,480 um2 of
+  cells with taps in the 23,121 um2 of core that the macros leave, channels
+  and keep-outs included), and a site of padding beside each cell are the
+  next trial, judged by the first iteration's violations and time, with the
+  iterations capped so that a database always comes out.
 - Then the ECO stage on that database, the final stage, GDS and
   ``make signoff``.
