@@ -173,10 +173,22 @@ database (bins at least half free of macros; a throw-away ``openroad
    40-50%      87         90-100%    31
    cell area in bins over 60%: 4251 of 9389 um2 (45.3%)
 
+The same count on the placed database (``3_place.odb``) of the same run:
+
+.. code-block:: none
+
+   density   bins        density   bins
+    0-10%     348         40-50%    170
+   10-20%      35         50-60%    343
+   20-30%      62         60-70%     16
+   30-40%      42
+   cell area in bins over 60%: 243 of 7814 um2 (3.1%)
+
 The placer packed the cells at its target density of 0.56 where the logic
-wants them and left a third of the free bins nearly empty; the hold cells,
-put in at their loads after placement, took many bins of that band over 60%
-and some over 90%.
+wants them and left a third of the free bins nearly empty; the clock tree and
+the hold cells (1,575 um2 between the two databases, 832 of it hold cells),
+put in at their loads after placement and only legalised, took 45% of the
+cell area into bins over 60%, and 66 bins over 80%.
 
 Next
 ----
