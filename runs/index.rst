@@ -158,3 +158,13 @@ mode, unless the record says otherwise.
      -
      - 9,480 with taps (tree)
      - hold repair by delay cells after the tree (``flow/hold_fix.tcl``); detailed routing must end within a session (:doc:`r14_hold_fix_routing`)
+   * - 15
+     - 2812ee9 with placement density 0.45 and a site of padding (not committed)
+     - clock tree (trial)
+     - -171.0 (tree; placed -55.5, run 14 -43.0)
+     - -58.36 (tree; placed -17.77, run 14 -0.63)
+     -
+     -
+     -
+     - 7,886 (placed)
+     - lower density with padding spreads the cells and costs setup; not taken as it stands (:doc:`r15_density_trial`)

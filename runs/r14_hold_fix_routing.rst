@@ -201,6 +201,8 @@ Next
   cells with taps in the 23,121 um2 of core that the macros leave, channels
   and keep-outs included), and a site of padding beside each cell are the
   next trial, judged by the first iteration's violations and time, with the
-  iterations capped so that a database always comes out.
+  iterations capped so that a database always comes out. Run 15 tried both
+  at placement: the cells spread, and setup lost 17 ns of total negative
+  slack (:doc:`r15_density_trial`).
 - Then the ECO stage on that database, the final stage, GDS and
   ``make signoff``.
