@@ -202,7 +202,7 @@ Next
   and keep-outs included), and a site of padding beside each cell are the
   next trial, judged by the first iteration's violations and time, with the
   iterations capped so that a database always comes out. Run 15 tried both
-  at placement: the cells spread, and setup lost 17 ns of total negative
-  slack (:doc:`r15_density_trial`).
+  up to the tree: the cells spread, and setup lost 17 ns of total negative
+  slack at placement and 41 ns after the tree (:doc:`r15_density_trial`).
 - Then the ECO stage on that database, the final stage, GDS and
   ``make signoff``.

@@ -34,9 +34,9 @@ A suspected cause of the router's trouble, not yet confirmed by the
 router's marker locations, is the packing after the tree: 45% of the cell
 area of run 14's clock-tree database lies in 5 um bins over 60% density (3.1%
 on its placed database), as the clock buffers and hold cells went in beside
-their loads. Run 15 tried a lower placement density with padding: the cells
-spread, but setup at placement lost 17 ns of total negative slack, so that
-setting was not taken.
+their loads. Run 15 tried a lower placement density with padding: after the tree
+16.4% of the cell area lay over 60%, but setup lost 17 ns of total negative
+slack at placement and 41 ns after the tree, so that setting was not taken.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
