@@ -55,6 +55,18 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/grt_pre.tcl
+# The detailed router's iterations took 34, 54 and 45 minutes on twelve
+# threads in run 14 (17,921, 1,912 and 1,301 violations after them), and it
+# had not ended when it was stopped in the fourth. Three iterations bound the
+# stage, so that a routed database always comes out; what is left stands in
+# the route report and in sign-off's drc. A violation report after every
+# iteration shows where the router fights.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 3 -verbose 1 -drc_report_iter_step 1
+# Antenna repair after detailed routing runs the router again over the whole
+# block (about 15 minutes a round at this size, plus the violations left);
+# the global-route stage has repaired antennas, and what remains stands in
+# sign-off's antenna check.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # reporting
 export SKIP_REPORT_METRICS = 1
