@@ -114,7 +114,8 @@ if {$::env(ECO_HOLD_ROUNDS) > 0} {
   # the router runs again only on a changed design
   if {$changed > 0} {
     set start [clock seconds]
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 64
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
     puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
   }
 }
