@@ -95,6 +95,6 @@ export ECO_HOLD_ROUNDS = 6
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_RESERVE = 10
 # The router works over the whole block again, not only the changed nets, and
-# each iteration at this size takes 15 to 50 minutes (run 14): the stage is
-# bounded as the route stage is.
-export ECO_ROUTE_ITERATIONS = 3
+# each iteration at this size takes 15 to 50 minutes (run 14): one iteration
+# routes the new nets, and what it leaves stands in sign-off's drc.
+export ECO_ROUTE_ITERATIONS = 1
