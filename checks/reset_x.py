@@ -56,7 +56,7 @@ def main():
             raise CheckError(f"missing RTL {absent[0]}")
         print(f"reset_x: RTL from {root}")
 
-    # Icarus drops the one concurrent assertion of the RTL (a latency check)
+    # Icarus drops the two concurrent assertions of the RTL (latency checks)
     # with -gsupported-assertions, which changes nothing that the bench sees
     models = cell_models.model_files(work)
     if options.netlist:

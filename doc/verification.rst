@@ -276,7 +276,7 @@ that store-out gives.
        first stamp of each waits until the bin before has streamed out, so that
        no clear pass or barrier delays a pick. Tags are predicted from the
        writeback pipeline: a quad returned in cycle ``r`` is picked in cycle
-       ``max(r + 2, p + 1)``, where ``p`` is the pick of the quad before, and
+       ``max(r + 2, p + 2)``, where ``p`` is the pick of the quad before, and
        its tag is free from the cycle after. The run fails unless some
        allocation falls in the pick cycle of the quad before and some in the
        cycle after.
@@ -580,8 +580,9 @@ Four-state reset simulation
 
 ``make reset-x`` checks in Icarus Verilog 13 that no control output of
 ``vrs_slice`` is unknown after reset. It runs on the RTL. The RTL compiles
-with ``-g2012 -gsupported-assertions``, which leaves out its one concurrent
-assertion (the writeback latency in ``vrs_back``). Icarus also ignores
+with ``-g2012 -gsupported-assertions``, which leaves out its two concurrent
+assertions (the writeback latency in ``vrs_back`` and the ready bit in
+``vrs_order_window``). Icarus also ignores
 ``unique`` on case statements and makes some ``always_comb`` blocks sensitive
 to whole vectors, which changes no value. The kit's fakeram models do not
 parse in Icarus, so they are read without their specify blocks, which hold
@@ -621,7 +622,7 @@ requires the check to fail on ``store_valid``.
 Limits
 ------
 
-The eight-edge writeback latency is held by the RTL assertion, not by the
+The eight-edge writeback latency is held by the RTL assertions, not by the
 testbench. Exact tags are checked only in the same-cycle pick bins, and
 elsewhere only the bounds of the Allocation check apply. Whether the core side
 has seen the fetch acknowledge when the AXI reset after a taken read address is

@@ -188,6 +188,20 @@ module vrs_order_window #(
 
   assign pick_go = pick_enable & (picked_class_q == 2'd0) & (hold_cycles_q == 3'd0);
 
+  // An entry is ready one cycle after its last dependency leaves, because the
+  // ready register reads the row before this cycle's pick clears it. That keeps
+  // the OR of the row off the path through the pick, which missed setup after
+  // the clock tree (run 12).
+  logic [DEPTH-1:0] row_empty;
+  logic [DEPTH-1:0] ready_next;
+  logic [DEPTH-1:0] ready_q;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row_empty
+    assign row_empty[i] = ~|dep_row[i];
+  end
+
+  assign ready_next = ((returned & ~grant) | write_onehot) & row_empty;
+
   // round-robin pick from the entry after the last one picked
   logic [DEPTH-1:0] after_last;
   logic [DEPTH-1:0] eligible_after;
@@ -195,7 +209,7 @@ module vrs_order_window #(
   logic [DEPTH-1:0] grant_first;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_eligible
-    assign eligible[i] = returned[i] & ~|dep_row[i] & (entry_parity[i] == wb_parity);
+    assign eligible[i] = ready_q[i] & (entry_parity[i] == wb_parity);
     assign after_last[i] = 6'(i) > pick_tag_q;
   end
 
@@ -211,6 +225,7 @@ module vrs_order_window #(
     if (!rst_n) begin
       busy <= '0;
       returned <= '0;
+      ready_q <= '0;
       pick_valid_q <= 1'b0;
       picked_class_q <= '0;
       hold_cycles_q <= '0;
@@ -218,6 +233,7 @@ module vrs_order_window #(
     end else begin
       busy <= (busy & ~grant) | alloc_onehot;
       returned <= (returned & ~grant) | write_onehot;
+      ready_q <= ready_next;
       pick_valid_q <= |grant;
       picked_class_q <= picked_class;
       if (picked_class_q != 2'd0) begin
@@ -316,6 +332,13 @@ module vrs_order_window #(
   end
 
   assign wb_drained = end_seen[wb_parity] & ~|wb_busy & ~pick_valid_q & ~payload_valid;
+
+  // the latency check in vrs_back starts from the cycle after the write, so a
+  // return with an empty row must be ready by then
+  return_ready : assert property (
+    @(posedge clk_g[1]) disable iff (!rst_n)
+    ($past(write_onehot & row_empty) & ~ready_q) == '0
+  );
 
   // Entries are split over the scan groups in ranges, more of them to the
   // groups whose other units hold few flops, so that the four groups hold

@@ -304,7 +304,8 @@
     tag_state[tag] = TAG_RETURNED;
     tag_return_cycle[tag] = cycle;
     if (tag_check_bin.exists(bin)) begin
-      chain_pick = chain_pick + 1 > cycle + 2 ? chain_pick + 1 : cycle + 2;
+      // two cycles after its return and after the pick of the quad before
+      chain_pick = chain_pick + 2 > cycle + 2 ? chain_pick + 2 : cycle + 2;
       chain_bin = bin;
       tag_free_from[tag] = chain_pick + 1;
     end
