@@ -219,8 +219,8 @@ Ordering window
 
 The window has ``WINDOW_DEPTH`` entries (32 to 64, a multiple of 8). An entry
 is free, issued, returned or picked. It holds the quad's bin parity, footprint
-(origin and size), fine coverage, result-store macro bit and a dependency row of
-``WINDOW_DEPTH`` bits. The entry index is the tag.
+(origin and size), fine coverage, result-store macro bit, a dependency row of
+``WINDOW_DEPTH`` bits and a ready bit. The entry index is the tag.
 
 Allocation takes the lowest-numbered free entry, and needs a quad credit. The
 new quad's footprint is compared in that cycle with every entry that is issued
@@ -233,13 +233,30 @@ the same cycle is left out of the row.
 A return writes the shaded data to the result store and marks the entry
 returned. A return on a tag that is not issued is dropped.
 
-A returned entry whose dependency row is zero, and whose bin is the writeback
-bin (see Bins in flight), may be picked. One such entry is picked each cycle in
-which the upsampler can take a quad, round robin from the entry after the last
-one picked. The pick clears the entry's column in every row, captures its
-payload, and frees the entry from the next cycle. Since dependency rows only
-point at older entries, overlapping quads are picked in the order in which they
-were allocated, and the path from pick to bank write keeps that order.
+The ready bit is a register, loaded at every edge. It is set for an entry
+that is returned after the edge and whose dependency row was zero in the cycle
+before the edge, with the row read before that cycle's pick clears its column.
+A return to an entry whose row is zero therefore makes the entry ready at the
+same edge that marks it returned. An entry whose last dependency is picked in
+cycle ``n`` becomes ready at the end of cycle ``n + 1``. A row is written only
+at allocation and afterwards only loses bits, so a ready entry always has a
+zero row. The register keeps the OR of the row out of the path through the
+pick.
+
+A ready entry whose bin is the writeback bin (see Bins in flight) may be
+picked. One such entry is picked each cycle in which the upsampler can take a
+quad, round robin from the entry after the last one picked. The pick clears the
+entry's column in every row, captures its payload, and frees the entry from the
+next cycle. Since dependency rows only point at older entries, overlapping
+quads are picked in the order in which they were allocated, and the path from
+pick to bank write keeps that order.
+
+A quad can therefore be picked no earlier than two cycles after the pick of
+the last older quad that it overlaps. Behind a quad of two or more write
+cycles the upsampler holds the next pick that long anyway. Behind a quad of
+one write cycle (rates 1x1, 1x2 and 2x1) an overlapping quad loses one cycle,
+so a run of such quads that each overlap the one before is picked every other
+cycle.
 
 A freed tag may be allocated again one cycle after its pick. Its old data is
 read from the result store in that cycle, and the new data cannot be written
@@ -269,7 +286,7 @@ follows six edges later:
    * - 0
      - ``ret_`` port register
    * - 1
-     - Result-store write; entry marked returned
+     - Result-store write; entry marked returned and ready
    * - 2
      - Pick register
    * - 3
@@ -282,9 +299,10 @@ follows six edges later:
      - First bank write
 
 The bound is eight edges. The two spare edges are kept for wire stages to the
-far banks. An RTL assertion checks that a return whose entry has a zero
-dependency row, is in the writeback bin and meets no other eligible entry
-reaches its first bank write within eight edges.
+far banks. Two RTL assertions hold it. One checks that a return whose entry has
+a zero dependency row is ready in the cycle after its write. The other checks
+that a return whose entry is then the only one that may be picked, with the
+upsampler free, reaches its first bank write six edges after arrival.
 
 Upsampler and tile memory
 -------------------------
@@ -554,17 +572,22 @@ Models
        eligible entry, free after the pick, bin start, bin end and store-out
        end, each as a separate event
      - 422,845
-     - 16 s
+     - 20 s
    * - ``model/ordering_cycle.m``
      - One rule firing per clock cycle: lowest-free allocation with the
        dependency row, the port return register, the result-store write and
-       read on two macros, round-robin pick with the writeback throttle, free
-       from the next cycle, bin start, bin end and store-out
-     - 2,540,225
-     - 139 s
+       read on two macros, the ready bits, round-robin pick with the writeback
+       throttle, free from the next cycle, bin start, bin end and store-out
+     - 2,909,543
+     - 266 s
 
-Times are for four threads. ``make model`` fails on any error, on a cover
-that is not reached and on a run longer than five minutes.
+Times are for three threads (``MODEL_THREADS=3``), while ``make model`` uses
+four by default. ``make model`` fails on any error, on a cover that is not
+reached and on a run longer than five minutes.
+
+The message model picks any returned entry of the writeback bin whose row is
+zero. The ready bit only delays such a pick, so every order that the window
+can give is among those that the message model explores.
 
 Both models check the following:
 
@@ -579,9 +602,13 @@ Both models check the following:
   the tag. In the cycle model, the read in the cycle after the pick finds that
   quad's data in the macro that the entry recorded, no write meets a read on
   the same macro, and no write lands on a word whose data has not been read.
+- Ready. In the cycle model, an entry is ready only when it is returned and
+  its row is zero, and a returned entry with a zero row is not ready only in
+  the cycle after a pick.
 - Deadlock. Rumur's deadlock detection is on in both models. Both hold as
   invariants that the oldest quad of the writeback bin has a zero row, and
-  that a writeback bin whose quads have all returned can pick. The message
+  that a writeback bin whose quads have all returned can pick (in the cycle
+  model, in every cycle that does not follow a pick). The message
   model also proves, as a rumur liveness property, that from every reachable
   state the window can drain and every bin can finish its store-out.
 
@@ -590,7 +617,8 @@ three-quad chain whose youngest quad waits for a quad that it does not
 overlap, and an overlapping quad of the next bin returned behind the barrier.
 The cycle model must also reach an allocation that overlaps the same cycle's
 pick, a tag allocated in the cycle after its pick, a pick while a result-store
-write and read proceed, and an eligible pick held by the throttle.
+write and read proceed, an eligible pick held by the throttle, and a returned
+entry with a zero row that waits a cycle for its ready bit.
 
 Results
 ^^^^^^^
@@ -631,6 +659,12 @@ seen to fail on a copy of the model with a seeded fault:
      - cycle
      - A write meets the read of the previous pick on macro A
      - ``ordering_result_store_macros``
+   * - Ready bit set without the row
+     - cycle
+     - A ready entry with a dependency, after seven cycles. With the ready
+       invariants removed, a younger quad returned first is picked ahead of
+       the older quad that it overlaps, after eight cycles.
+     - ``ordering_three_quad_chain``
 
 The collisions that the models reach without a fault are kept as the test
 cases ``ordering_three_quad_chain`` and ``ordering_next_bin_barrier``.
@@ -655,10 +689,15 @@ state:
 - The shader's minimum latency is two cycles from the cycle in which a quad is
   on ``quad_valid`` to the cycle in which its return is on ``ret_valid``.
   Allocation and ``quad_valid`` are registered at the same edge.
-- An entry that is written as returned at an edge can be picked in the cycle
-  that follows that edge.
-- The number of write cycles of a quad follows its footprint size. The model
-  uses one write cycle for a one-cell quad and two for a two-cell quad.
+- The number of write cycles of a quad follows its footprint size. A one-cell
+  quad stands for a quad at rate 2x1 (4x2 pixels, one write cycle) and a
+  two-cell quad for one at rate 4x2 (8x4 pixels, four write cycles). With two cells every quad of a bin overlaps a two-cell quad, so
+  a shorter hold would always end before the ready bits of the quads behind
+  it are set, and the throttle would never hold a ready entry.
+- A tag's ghost identity is kept only while the tag is in the window. A tag
+  allocated in the cycle after its pick takes the opposite identity to the
+  one that the pending read expects, and any other allocation takes identity
+  0, which keeps free entries alike.
 - The writeback pipeline is empty, for the end of a bin's writeback, when no
   pick is waiting for its read and the throttle count is zero. The stages after
   the read are of fixed length and are not modelled.

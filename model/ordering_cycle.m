@@ -7,7 +7,7 @@ const
   XBITS: 1;
   YBITS: 0;
   MIN_LATENCY: 2;
-  MAX_WRITES: XBITS + YBITS + 1;
+  MAX_WRITES: 1 << (2 * (XBITS + YBITS));
 
 type
   tag_t: 0..DEPTH-1;
@@ -39,6 +39,7 @@ type
     footprint: footprint_t;
     macro: macro_t;
     row: array[tag_t] of boolean;
+    ready: boolean;
   end;
 
   shader_t: record
@@ -98,9 +99,13 @@ begin
   return a.x < b.x + (1 << b.sx) & b.x < a.x + (1 << a.sx)
          & a.y < b.y + (1 << b.sy) & b.y < a.y + (1 << a.sy);
 end;
+
+-- A one-cell quad stands for a quad at rate 2x1 (one write cycle) and a
+-- two-cell quad for one at rate 4x2 (four). A shorter hold would end before
+-- the ready bits behind a two-cell quad are set, and never hold a ready entry.
 function write_cycles(f: footprint_t): writes_t;
 begin
-  return f.sx + f.sy + 1;
+  return 1 << (2 * (f.sx + f.sy));
 end;
 
 function in_window(t: tag_t): boolean;
@@ -113,9 +118,10 @@ begin
   return forall j: tag_t do !window[t].row[j] end;
 end;
 
+-- the ready register: returned, with a clear row in the cycle before
 function eligible(t: tag_t): boolean;
 begin
-  return window[t].state = RETURNED & row_clear(t) & window[t].bin = wb_bin;
+  return window[t].ready & window[t].bin = wb_bin;
 end;
 
 function lowest_free(): choice_t;
@@ -154,10 +160,12 @@ end;
 procedure release(t: tag_t);
 begin
   window[t].state := FREE;
+  window[t].ready := false;
   undefine window[t].bin;
   undefine window[t].footprint;
   undefine window[t].macro;
   undefine window[t].row;
+  undefine gen[t];
   for i: tag_t do
     older[i][t] := false;
   end;
@@ -168,7 +176,6 @@ startstate
 begin
   for t: tag_t do
     release(t);
-    gen[t] := 0;
     shader[t].busy := false;
     undefine shader[t].age;
     undefine shader[t].gen;
@@ -212,6 +219,7 @@ ruleset input: input_t; x: x_t; y: y_t; sx: sx_t; sy: sy_t; ret: choice_t; finis
     read_tag: tag_t;
     starts: boolean;
     throttled: boolean;
+    ready_next: array[tag_t] of boolean;
   begin
     footprint.x := x;
     footprint.y := y;
@@ -223,6 +231,12 @@ ruleset input: input_t; x: x_t; y: y_t; sx: sx_t; sy: sy_t; ret: choice_t; finis
     free_tag := lowest_free();
     starts := input != IDLE & !alloc_open & !held[next_parity];
     throttled := hold != 0 & exists t: tag_t do eligible(t) end;
+    -- ready register, from the row before the pick clears it
+    for t: tag_t do
+      ready_next[t] := ((window[t].state = RETURNED & t != picked)
+                        | (return_reg.valid & return_reg.tag = t))
+                       & row_clear(t);
+    end;
 
     -- shader ageing
     for t: tag_t do
@@ -288,7 +302,12 @@ ruleset input: input_t; x: x_t; y: y_t; sx: sx_t; sy: sy_t; ret: choice_t; finis
       window[free_tag].state := ISSUED;
       window[free_tag].bin := alloc_bin;
       window[free_tag].footprint := footprint;
-      gen[free_tag] := 1 - gen[free_tag];
+      -- a free tag's identity matters only while its old data waits for the read
+      if pick_reg.valid & pick_reg.tag = free_tag then
+        gen[free_tag] := 1 - pick_reg.gen;
+      else
+        gen[free_tag] := 0;
+      end;
       shader[free_tag].busy := true;
       shader[free_tag].age := 0;
       shader[free_tag].gen := gen[free_tag];
@@ -345,6 +364,11 @@ ruleset input: input_t; x: x_t; y: y_t; sx: sx_t; sy: sy_t; ret: choice_t; finis
       return_reg.valid := false;
       undefine return_reg.tag;
       undefine return_reg.gen;
+    end;
+
+    -- ready register
+    for t: tag_t do
+      window[t].ready := ready_next[t];
     end;
 
     -- store-out, which also stands for the next bin's clear pass
@@ -404,6 +428,17 @@ invariant "a quad of the next bin waits for the writeback bin"
       -> window[j].bin = wb_bin
   end end;
 
+-- ready register
+invariant "a ready entry is returned and its row is clear"
+  forall t: tag_t do
+    window[t].ready -> (window[t].state = RETURNED & row_clear(t))
+  end;
+
+invariant "a returned entry with a clear row waits only in the cycle after a pick"
+  forall t: tag_t do
+    (window[t].state = RETURNED & row_clear(t) & !window[t].ready) -> pick_reg.valid
+  end;
+
 -- progress
 invariant "the oldest quad of the writeback bin is never blocked"
   forall i: tag_t do
@@ -413,7 +448,7 @@ invariant "the oldest quad of the writeback bin is never blocked"
   end;
 
 invariant "a returned writeback bin picks once the upsampler is free"
-  (hold = 0
+  (hold = 0 & !pick_reg.valid
    & exists t: tag_t do in_window(t) & window[t].bin = wb_bin end
    & forall t: tag_t do (in_window(t) & window[t].bin = wb_bin) -> window[t].state = RETURNED end)
     -> next_pick() != DEPTH;
@@ -432,3 +467,8 @@ cover "overlapping quad of the next bin returned behind the barrier"
     & window[i].bin = wb_bin & window[j].bin != wb_bin
     & overlap(window[i].footprint, window[j].footprint)
   end end;
+
+cover "returned entry held for a cycle after its row clears"
+  exists t: tag_t do
+    window[t].state = RETURNED & row_clear(t) & !window[t].ready
+  end;
