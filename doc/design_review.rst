@@ -4,8 +4,9 @@ Graciosa-VRS design review
 The plan of the block was reviewed before design work by reviewers who had no
 part in it and who were given only the requirements and the plan. Each finding
 below comes with a failing case that was worked through the plan. The plan and
-the specification carry every fix. A second reading of the plan found the four
-cases at the end of the table, which the specification also fixes.
+the specification carry every fix. A second reading of the plan found cases 12
+to 15, which the specification also fixes. Case 16 comes from setup timing
+after the clock tree and changes the ordering window's pick rule.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +183,29 @@ cases at the end of the table, which the specification also fixes.
        returns arrive every cycle. The power window is that stretch.
      - Bench run ``workload`` (FIGURE lines ``peak_start_ns`` and
        ``peak_end_ns``); sign-off ``power`` and ``ir``
+   * - 16
+     - Setup at SS after the clock tree, with placement parasitics: 804
+       endpoints fail, worst -130.5 ps, total -17.05 ns (run 14, after hold
+       repair). By the tree report of run 12, on the same tree, the worst
+       endpoint is the enable of the pick register's clock gate, whose clock
+       arrives early because it is the root of a gated subtree, and the
+       window's row registers follow at -97.2 ps. The path
+       runs from a row register through the OR of the row, the eligibility,
+       the round-robin pick and the grant back to the rows and to the gate's
+       enable, about fifteen levels in 909 ps.
+     - high
+     - Each entry's eligibility is registered a cycle ahead in a ready bit,
+       from its returned flag and its row as it stands before the pick clears
+       it. The OR of the row then lies beside the pick, and the gate's enable
+       is a shallow OR of the ready bits. A return to an entry with a zero row
+       keeps its six-edge latency. A quad waits one cycle more behind an
+       overlapping quad of one write cycle, so such a run of overlapping quads
+       is picked every other cycle (Graciosa-VRS specification, Ordering
+       window).
+     - Cycle-level model check with the ready bit; RTL assertions of the ready
+       bit and the writeback latency; bench run ``ordering`` (tags of the
+       same-cycle pick bins); sign-off setup at SS on the next clock-tree
+       database
 
 Three points were raised without a failing case and are settled in the
 specification: a transfer accepted in the cycles between a reset's assertion
