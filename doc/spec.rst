@@ -572,14 +572,14 @@ Models
        eligible entry, free after the pick, bin start, bin end and store-out
        end, each as a separate event
      - 422,845
-     - 20 s
+     - 21 s
    * - ``model/ordering_cycle.m``
      - One rule firing per clock cycle: lowest-free allocation with the
        dependency row, the port return register, the result-store write and
        read on two macros, the ready bits, round-robin pick with the writeback
        throttle, free from the next cycle, bin start, bin end and store-out
      - 2,909,543
-     - 266 s
+     - 272 s
 
 Times are for three threads (``MODEL_THREADS=3``), while ``make model`` uses
 four by default. ``make model`` fails on any error, on a cover that is not
