@@ -608,9 +608,9 @@ Both models check the following:
 - Deadlock. Rumur's deadlock detection is on in both models. Both hold as
   invariants that the oldest quad of the writeback bin has a zero row, and
   that a writeback bin whose quads have all returned can pick (in the cycle
-  model, in every cycle that does not follow a pick). The message
-  model also proves, as a rumur liveness property, that from every reachable
-  state the window can drain and every bin can finish its store-out.
+  model, in every cycle that does not follow a pick). The message model also
+  proves, as a rumur liveness property, that from every reachable state the
+  window can drain and every bin can finish its store-out.
 
 Each model must also reach the collisions that it is meant to show: a
 three-quad chain whose youngest quad waits for a quad that it does not
@@ -691,9 +691,10 @@ state:
   Allocation and ``quad_valid`` are registered at the same edge.
 - The number of write cycles of a quad follows its footprint size. A one-cell
   quad stands for a quad at rate 2x1 (4x2 pixels, one write cycle) and a
-  two-cell quad for one at rate 4x2 (8x4 pixels, four write cycles). With two cells every quad of a bin overlaps a two-cell quad, so
-  a shorter hold would always end before the ready bits of the quads behind
-  it are set, and the throttle would never hold a ready entry.
+  two-cell quad for one at rate 4x2 (8x4 pixels, four write cycles). With two
+  cells every quad of a bin overlaps a two-cell quad, so a shorter hold would
+  always end before the ready bits of the quads behind it are set, and the
+  throttle would never hold a ready entry.
 - A tag's ghost identity is kept only while the tag is in the window. A tag
   allocated in the cycle after its pick takes the opposite identity to the
   one that the pending read expects, and any other allocation takes identity

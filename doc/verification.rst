@@ -582,9 +582,9 @@ Four-state reset simulation
 ``vrs_slice`` is unknown after reset. It runs on the RTL. The RTL compiles
 with ``-g2012 -gsupported-assertions``, which leaves out its two concurrent
 assertions (the writeback latency in ``vrs_back`` and the ready bit in
-``vrs_order_window``). Icarus also ignores
-``unique`` on case statements and makes some ``always_comb`` blocks sensitive
-to whole vectors, which changes no value. The kit's fakeram models do not
+``vrs_order_window``). Icarus also ignores ``unique`` on case statements and
+makes some ``always_comb`` blocks sensitive to whole vectors, which changes no
+value. The kit's fakeram models do not
 parse in Icarus, so they are read without their specify blocks, which hold
 only zero delays and timing checks. ``RESET_X_NETLIST`` runs the same bench on
 a netlist instead (for example ``1_2_yosys.v``) with the kit's cell models.
