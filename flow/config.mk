@@ -74,6 +74,9 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
+# BUFx12 in place of the tree builder's own pick of BUFx24 for every level,
+# whose 1,473 buffers took 644 um2, 3.5% of the design area (run 14)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 export FLOW_SDC = $(project_dir)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 15
