@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set margin [expr {3 * [$block getDbUnitsPerMicron]}]
 set count 0
+set sram_taps {}
 set ::sram_clock_levels 1
 foreach entry $::macro_clocks {
   lassign $entry inst root
@@ -70,6 +71,7 @@ foreach entry $::macro_clocks {
   # about 30 ps (slow corner) before theirs. Two levels reached the root of
   # the smaller trees, up to 95 ps early.
   set tap [[$leaf_driver findITerm A] getNet]
+  set leaf_tap $tap
   for {set level 0} {$level < $::sram_clock_levels} {incr level} {
     set upper ""
     foreach iterm [$tap getITerms] {
@@ -97,6 +99,7 @@ foreach entry $::macro_clocks {
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
   puts "cts: [$inst getName] clocked from [$tap getName], $level levels above [$leaf_driver getName]"
+  lappend sram_taps [list $inst $buffer $leaf_tap]
   incr count
 }
 
@@ -107,6 +110,33 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] cts_balance.tcl]
+
+# An SRAM whose inputs are short of setup with the early clock takes its clock
+# beside the registers' leaf buffers instead. The far tile banks missed by up
+# to 75 ps at their write data after the tree and hold repair of run 18, while
+# the early clock had left them 35 ps or more of hold at FF.
+set sram_setup_floor 30.0
+foreach entry $sram_taps {
+  lassign $entry inst buffer leaf_tap
+  set name [string map {\\ ""} [$inst getName]]
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[string match */clk [get_full_name $pin]]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst < $sram_setup_floor} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $leaf_tap
+    puts [format "cts: %s clocked beside the leaf buffers, %.1f ps of setup at its inputs with the early clock" $name $worst]
+  }
+}
+estimate_parasitics -placement
 # the tree as built, so that a repair can be tried again from it
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # Hold: the resizer's repair ran for 10 to 15 minutes and then slowed to a

@@ -85,6 +85,12 @@ proc hold_fix_path_inputs {name corner} {
     }
     lappend inputs $pin
   }
+  # A delay cell at an SRAM pin stands outside the macro's keep-out and drives
+  # the wire across it: one at a tile bank's write data took 167 ps at SS in
+  # place of 91 (run 18). The gate before the pin takes the cells instead.
+  if {[llength $inputs] > 1 && [regexp {^fakeram} [get_property [get_cells -of_objects [lindex $inputs 0]] ref_name]]} {
+    set inputs [lrange $inputs 1 end]
+  }
   return $inputs
 }
 
