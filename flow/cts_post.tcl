@@ -103,9 +103,7 @@ foreach entry $::macro_clocks {
   incr count
 }
 
-# Port budgets follow the built tree. Setup repair at this size ran for over
-# 25 minutes without finishing a pass (run 5), so setup is left to the RTL
-# and the ECO stage.
+# port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -136,6 +134,14 @@ foreach entry $sram_taps {
     puts [format "cts: %s clocked beside the leaf buffers, %.1f ps of setup at its inputs with the early clock" $name $worst]
   }
 }
+estimate_parasitics -placement
+
+# Setup repair on the built tree, ahead of the hold cells so that they see
+# the repaired slack. After the ready bit the tree left 94 endpoints and
+# 1.15 ns (run 19); at run 5's 17 ns the repair did not end a pass in 25
+# minutes, which is why it was left out until now.
+repair_timing_helper -setup
+detailed_placement
 estimate_parasitics -placement
 # the tree as built, so that a repair can be tried again from it
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
