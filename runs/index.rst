@@ -168,3 +168,13 @@ mode, unless the record says otherwise.
      -
      - 7,886 (placed)
      - lower density with padding spreads the cells and costs setup; not taken as it stands (:doc:`r15_density_trial`)
+   * - 17
+     - 58de1c9 with the clock gates moved to their registers and a BUFx12 tree (branch, merged after the run)
+     - clock tree and global route (trial on run 14's placement)
+     - -126.5 (tree, after the hold repair)
+     - -15.85
+     - -5.5 at FF (tree, placement parasitics)
+     - 0 (global route, 24.96% of resources, 602,717 um)
+     -
+     -
+     - clock gates at their registers and a BUFx12 tree taken (:doc:`r17_clock_gate_placement`)
