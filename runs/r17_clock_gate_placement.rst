@@ -45,7 +45,7 @@ throw-away scripts for both:
    fast min                        9 endpoints, -1.5 ps          18 endpoints, -5.5 ps
    slow min                        0 endpoints                   1 endpoint, -1.9 ps
 
-Global route of the trial's clock-tree database (three threads, outside the
+Global route of the trial's clock-tree database (two threads, outside the
 stage), against run 14's: no overflow on either, 24.96% of the resources
 against 25.16%, 602,717 um of wire against 607,594 um, 58,156 nets against
 59,422.
