@@ -251,27 +251,20 @@ module vrs_order_window #(
   end
 
   // pick register holds the tag, the payload is muxed in the next stage
-  logic pick_clk;
   logic pick_load;
 
-  // a grant exists exactly when a pick may go and some entry is eligible; this
-  // form skips the round-robin select, through which the gate enable missed
-  // setup by 142 ps after the clock tree (run 9)
-  assign pick_load = (pick_go & (|eligible)) | ~rst_n;
+  // A grant exists exactly when a pick may go and some entry is eligible. The
+  // register loads by an enable, not a clock gate: the gate's clock arrives
+  // ahead of the registers' clocks, and its enable missed setup by 62 ps after
+  // the clock tree (run 19).
+  assign pick_load = pick_go & (|eligible);
 
-  vrs_clock_gate u_pick_gate (
-    .clk        (clk_g[1]),
-    .enable     (pick_load),
-    .test_enable(scan_en),
-    .gated_clk  (pick_clk)
-  );
-
-  // the round-robin pointer needs a known start, so the gate also opens in reset
-  always_ff @(posedge pick_clk) begin
+  // the round-robin pointer needs a known start
+  always_ff @(posedge clk_g[1]) begin
     if (!rst_n) begin
       pick_tag_q <= 6'(DEPTH - 1);
       pick_onehot_q <= '0;
-    end else begin
+    end else if (pick_load) begin
       pick_tag_q <= encode(grant);
       pick_onehot_q <= grant;
     end
