@@ -204,8 +204,9 @@ after the clock tree and changes the ordering window's pick rule.
        window).
      - Cycle-level model check with the ready bit; RTL assertions of the ready
        bit and the writeback latency; bench run ``ordering`` (tags of the
-       same-cycle pick bins); sign-off setup at SS on the next clock-tree
-       database
+       same-cycle pick bins, and the pick rate of a chain of overlapping 1x1
+       quads as ``overlap_chain_cycles``); sign-off setup at SS on the next
+       clock-tree database
 
 Three points were raised without a failing case and are settled in the
 specification: a transfer accepted in the cycles between a reset's assertion

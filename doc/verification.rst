@@ -211,10 +211,11 @@ Each run is one entry of the bench's plusargs in ``design.json`` and reads
        two cycles, so picks and allocations meet and freed tags are allocated
        again at once; mixed sizes with random returns after two or three
        cycles. Then the cases of the ordering model check (see Ordering cases),
-       a bin whose first stamp comes before its own commands, and the window
-       sweep.
+       a bin whose first stamp comes before its own commands, the window
+       sweep, and a chain of 16 quads on one footprint (see Overlap chain).
      - Every scripted return takes place at its cycle; tags of the same-cycle
-       pick bins as lowest-free allocation gives them; the window stalls
+       pick bins as lowest-free allocation gives them; the window stalls;
+       ``overlap_chain_cycles`` and ``overlap_chain_quads`` are printed
    * - ``reset_corners``
      - A core reset with a map burst one beat in, an AXI reset while a fetch is
        requested, an AXI reset after a read address is taken, nine short AXI
@@ -303,7 +304,7 @@ of these entries misses lets a newer quad be overwritten by an older one.
 Window sweep
 ------------
 
-The last bin of the ``ordering`` run checks the opposite fault, a dependency
+Bin 30 of the ``ordering`` run checks the opposite fault, a dependency
 that the compare finds where the footprints do not overlap. Such a dependency
 leaves the store-out unchanged and shows only as a quad that is returned but
 kept in the window, so the bin is checked through the window's occupancy. All
@@ -345,6 +346,51 @@ neighbours of a held anchor. A neighbour that the
 compare of any entry wrongly finds overlapping stays in the window until its
 anchor leaves, so stall 1 or stall 2 comes with one quad fewer held by the
 cluster than the depth, and the Window stalls check fails.
+
+Overlap chain
+-------------
+
+The last three bins of the ``ordering`` run (31 to 33) measure the pick rate
+of quads that each overlap the one before (Graciosa-VRS specification,
+Ordering window). All three are uncleared 1x1 bins over a map of full density,
+with one quad per stamp and one primitive per quad. The first stamp of each
+bin waits until eight cycles after the bin before has streamed out, and the
+later stamps follow without gaps. The cluster returns every quad two cycles
+after it is sent, oldest first, and neither ``store_ready`` nor the AXI slave
+stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Quads
+   * - 31
+     - One quad
+   * - 32
+     - Sixteen quads in a row, none overlapping another
+   * - 33
+     - Sixteen quads on one footprint. The first 13 cover all four pixels,
+       and the last three cover pixels 1 to 3, 2 and 3, and 3 alone, so that
+       pixel ``i`` (at ``i mod 2``, ``i / 2`` in the footprint) keeps quad
+       ``12 + i``.
+
+Picks are not visible at the ports. The first quad of each bin overlaps no
+older quad, so it is picked a fixed number of cycles after its arrival edge
+(Graciosa-VRS specification, Writeback pipeline), and store-out of a bin starts
+a fixed number of cycles after its last pick. The
+cycles from a bin's first accepted return to its first store-out beat, less
+the same count for bin 31, plus one, are therefore the cycles from the bin's
+first pick to its last, inclusive. That is 16 for bin 32 at one pick a cycle.
+The run prints it for bin 32 as a plain line and for bin 33 as
+``overlap_chain_cycles``, with the length of the chain as
+``overlap_chain_quads``. No bound applies, so neither figure fails the run.
+The run fails when bin 31 does not hold exactly one quad, when bin 33 does not
+hold at least 16 quads on one 1x1 footprint, or when bin 32 does not hold as
+many quads as bin 33, each on a footprint of its own. The store-out of bin 33
+checks the data of its last four quads and the order of its last five.
+
+Sign-off allows a bench twelve runs, which the bench already has, so the chain
+is part of the ``ordering`` run rather than a run of its own.
 
 Reset corners
 -------------
@@ -456,6 +502,14 @@ named.
    * - ``credit_cycles``
      - ``latency``
      - Worst cycles from a return's arrival edge to its ``ret_credit`` pulse
+   * - ``overlap_chain_cycles``
+     - ``ordering``
+     - Bin 33's cycles from its first pick to its last, inclusive, taken as
+       the cycles from its first accepted return to its first store-out beat
+       less those of bin 31, plus one (see Overlap chain)
+   * - ``overlap_chain_quads``
+     - ``ordering``
+     - Quads of bin 33, all on one footprint
 
 Reference model and vectors
 ---------------------------

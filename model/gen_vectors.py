@@ -370,7 +370,8 @@ def ordering():
              (DrawState(0, 0, OP_MAX), [run.random_triangle(16) for _ in range(4)])]
     run.bin(commands, stamps, run.banded_map(), draws, clear=True, colour=run.colour())
     index = ordering_cases(run, commands, stamps, flat, 3)
-    window_sweep(run, commands, stamps, flat, index)
+    index = window_sweep(run, commands, stamps, flat, index)
+    overlap_chain(run, commands, stamps, flat, index)
     return run
 
 
@@ -520,10 +521,14 @@ def deep_window(run, commands, stamps, flat, index, polarity):
     return index + 1
 
 
-def quad_stamp(run, qx, qy):
-    """a stamp that covers exactly the 1x1-rate quad at (2 qx, 2 qy)"""
-    shift = 4 * 2 * (qy % 2) + 2 * (qx % 2)
-    return stamp_at(run, 0x33 << shift, qx // 2, qy // 2)
+def quad_stamp(run, qx, qy, pixels=0xF):
+    """a stamp that covers the 1x1-rate quad at (2 qx, 2 qy), its pixel i
+    when bit i of pixels is set"""
+    coverage = 0
+    for i in range(4):
+        if pixels >> i & 1:
+            coverage |= 1 << (4 * (2 * (qy % 2) + i // 2) + 2 * (qx % 2) + i % 2)
+    return stamp_at(run, coverage, qx // 2, qy // 2)
 
 
 def window_sweep(run, commands, stamps, flat, index):
@@ -557,6 +562,20 @@ def window_sweep(run, commands, stamps, flat, index):
         quad = len(fillers) + 5 * number
         run.hold(HOLD_RETURN, (index, quad), AFTER_STALL, 1 if number == 0 else 2, 0)
     return index + 1
+
+
+def overlap_chain(run, commands, stamps, flat, index):
+    """three 1x1 bins for the pick rate: one quad, 16 quads that overlap
+    nothing, and 16 quads on one footprint"""
+    # pixel i of the chain's footprint keeps quad 12 + i
+    chain = [0xF] * 13 + [0xE, 0xC, 0x8]
+    for primitives in ([quad_stamp(run, 9, 5)],
+                       [quad_stamp(run, qx, 12) for qx in range(16)],
+                       [quad_stamp(run, 9, 5, pixels) for pixels in chain]):
+        first = run.bin(commands, stamps, flat, [(DrawState(0, 0), primitives)])
+        run.hold(HOLD_STAMP, first[1], AFTER_STORE, index - 1, 8)
+        index += 1
+    return index
 
 
 def distinct_map(run, taken):

@@ -170,8 +170,57 @@
         $display("%0d stray returns", strays);
         if (strays == 0) fail("no stray return was sent");
       end
+      "ordering": report_overlap_chain();
       default: ;
     endcase
+  endtask
+
+  // Picks are not visible at the ports. A bin's store-out starts a fixed
+  // number of cycles after its last pick, and its first pick follows its
+  // first return by a fixed number, so a bin's span from first return to
+  // first beat, less that of a one-quad bin, counts its picks.
+  task automatic report_overlap_chain();
+    int single = bin_clear.size() - 3;
+    int apart = single + 1;
+    int chain = single + 2;
+    int base;
+    int apart_cycles;
+    int chain_cycles;
+    logic [14:0] footprint[$];
+    logic [14:0] unique_footprints[$];
+
+    for (int b = single; b <= chain; b++) begin
+      if (!first_return_cycle.exists(b) || !first_beat_cycle.exists(b)) begin
+        fail($sformatf("bin %0d of the overlap chain has no return or no store-out", local_bin(b)));
+        return;
+      end
+    end
+
+    // bin shapes
+    foreach (quad_key[q]) if (quad_bin[q] == chain) footprint.push_back(quad_key[q][14:0]);
+    unique_footprints = footprint.unique();
+    if (bin_quads[single] != 1 || footprint.size() < 16 || unique_footprints.size() != 1
+        || footprint[0][14:11] != 4'd0) begin
+      fail($sformatf("the overlap chain is not one 1x1 quad and at least 16 on one 1x1 footprint: %0d, %0d on %0d",
+                     bin_quads[single], footprint.size(), unique_footprints.size()));
+      return;
+    end
+    footprint.delete();
+    foreach (quad_key[q]) if (quad_bin[q] == apart) footprint.push_back(quad_key[q][14:0]);
+    unique_footprints = footprint.unique();
+    if (footprint.size() != bin_quads[chain] || unique_footprints.size() != footprint.size()) begin
+      fail($sformatf("the bin of quads apart has %0d quads on %0d footprints", footprint.size(), unique_footprints.size()));
+      return;
+    end
+
+    base = first_beat_cycle[single] - first_return_cycle[single];
+    apart_cycles = first_beat_cycle[apart] - first_return_cycle[apart] - base + 1;
+    chain_cycles = first_beat_cycle[chain] - first_return_cycle[chain] - base + 1;
+    $display("one quad from its return to the first store-out beat in %0d cycles", base);
+    $display("%0d quads apart picked in %0d cycles, %0d quads on one footprint in %0d cycles",
+             bin_quads[apart], apart_cycles, bin_quads[chain], chain_cycles);
+    $display("FIGURE overlap_chain_cycles %0d", chain_cycles);
+    $display("FIGURE overlap_chain_quads %0d", bin_quads[chain]);
   endtask
 
   // directed situations that the run must have reached
