@@ -196,12 +196,19 @@ after the clock tree and changes the ordering window's pick rule.
      - high
      - Each entry's eligibility is registered a cycle ahead in a ready bit,
        from its returned flag and its row as it stands before the pick clears
-       it. The OR of the row then lies beside the pick, and the gate's enable
-       is a shallow OR of the ready bits. A return to an entry with a zero row
-       keeps its six-edge latency. A quad waits one cycle more behind an
-       overlapping quad of one write cycle, so such a run of overlapping quads
-       is picked every other cycle (Graciosa-VRS specification, Ordering
-       window).
+       it. The OR of the row then lies beside the pick. The pick register
+       loads by an enable in place of its clock gate, whose early clock still
+       left the enable 62.2 ps short after the tree of run 19. A return to an
+       entry with a zero row keeps its six-edge latency. A quad waits one
+       cycle more behind an overlapping quad of one write cycle, so such a run
+       of overlapping quads is picked every other cycle (Graciosa-VRS
+       specification, Ordering window). A review of the change by a reader
+       outside it worked through the latency, order, tag reuse, deadlock,
+       reset and the model's agreement with the RTL without a fault, and
+       showed that this halved rate falls short of the requirements' one
+       coarse quad per cycle in each direction: 16 quads on one 1x1 footprint
+       take 31 cycles against 16. It stands as a deviation for the customer
+       to accept.
      - Cycle-level model check with the ready bit; RTL assertions of the ready
        bit and the writeback latency; bench run ``ordering`` (tags of the
        same-cycle pick bins, and the pick rate of a chain of overlapping 1x1
