@@ -178,3 +178,23 @@ mode, unless the record says otherwise.
      -
      -
      - clock gates at their registers and a BUFx12 tree taken (:doc:`r17_clock_gate_placement`)
+   * - 18
+     - b30ec4b
+     - global route (clock tree with its hold repair)
+     - -75.2 (tree; placed +30.5, run 14 -43.0)
+     - -2.17
+     - -14.5 at SS (tree, placement parasitics)
+     - 0 (global route, 24.83% of resources, 598,553 um)
+     -
+     -
+     - the ready bit closes placement and halves the tree's worst slack; hold cells at SRAM pins cost the far banks' setup (:doc:`r18_ready_bit`)
+   * - 19
+     - 90efc55
+     - clock tree (on run 18's placement)
+     - -62.2 (tree, pick gate enable)
+     - -1.15
+     - -14.5 at SS (tree, placement parasitics)
+     -
+     -
+     -
+     - no delay cell at an SRAM pin with a gate before it; pick register by an enable; setup repair on the tree (:doc:`r18_ready_bit`)
