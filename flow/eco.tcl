@@ -34,15 +34,14 @@ proc eco_report {label} {
   }
 }
 
-proc eco_extract {name} {
-  global work
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $work/$name.spef
-  read_spef $work/$name.spef
-}
-
-eco_extract eco_before
+# The routed wires are extracted by a second session, since extraction here
+# would drop the router's patches (min-area fills) from the database that this
+# stage writes.
+set spef_before $work/eco_before.spef
+set ::env(ECO_SPEF_OUT) $spef_before
+exec openroad -exit -no_init -no_splash \
+  [file join [file dirname [file normalize [info script]]] eco_extract.tcl] >@ stdout 2>@ stderr
+read_spef $spef_before
 eco_report "routed, extracted"
 
 # With no rounds, the stage only fills the routed database and reports its
@@ -127,8 +126,13 @@ if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
+write_db $::env(ECO_DB_OUT)
+
+# extraction only after the database is written
 if {$changed > 0} {
-  eco_extract eco_after
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $work/eco_after.spef
+  read_spef $work/eco_after.spef
   eco_report "after the ECO, extracted"
 }
-write_db $::env(ECO_DB_OUT)
