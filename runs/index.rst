@@ -168,6 +168,16 @@ mode, unless the record says otherwise.
      -
      - 7,886 (placed)
      - lower density with padding spreads the cells and costs setup; not taken as it stands (:doc:`r15_density_trial`)
+   * - 16
+     - b62de6c (synthesis to placement), 5a9d357 (clock tree), b100bae (routing), 7d97e4a and b1c3242 (ECO, final, GDS, sign-off)
+     - GDS and sign-off (no verdict: the sdc audits were stopped with the session)
+     - -236.3 (routed, extracted, func at SS)
+     - -159.7
+     - -43.5 at SS (shift and capture); 640 endpoints at FF in func
+     - 0 (global route)
+     - 12 router violations after four iterations; sign-off DRC 1 marker and 1 short from VSS to a window clock net (b1c3242)
+     - 9,480 with taps (routed)
+     - ECO extraction drops the router's patches, fixed; routing ends within a session once bounded (:doc:`r16_first_full_pass`)
    * - 17
      - 58de1c9 with the clock gates moved to their registers and a BUFx12 tree (branch, merged after the run)
      - clock tree and global route (trial on run 14's placement)
@@ -198,3 +208,13 @@ mode, unless the record says otherwise.
      -
      -
      - no delay cell at an SRAM pin with a gate before it; pick register by an enable; setup repair on the tree (:doc:`r18_ready_bit`)
+   * - 20
+     - cc007ba
+     - global route (clock tree with setup repair and hold repair)
+     - -23.2 (tree, placement parasitics)
+     - -0.31
+     - -8.4 at FF, -8.1 at SS (tree, placement parasitics)
+     - 0 (global route, 23.35% of resources, 566,292 um)
+     -
+     -
+     - the RTL and tree for the next full pass (:doc:`r20_pick_enable`)

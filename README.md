@@ -9,34 +9,42 @@ into an eight-bank tile memory in API order for overlapping pixels. At bin end
 the tile memory streams out to the resolve unit. The block is one flat level in
 ASAP7 at 1.1 GHz, with eleven SRAM macros.
 
-![Clock-tree database of run 14 with its hold repair: macros grey, bank channels hatched, flops blue, logic and hold cells green, clock gates and clock buffers red, pins yellow](runs/r14_clock_tree.png)
+![Routed layout of run 16, metal 3 to metal 7 of its GDS, with the macros' outlines](runs/r16_layout.png)
 
-The block is not signed off, and no routed database exists yet. Run 14 built
-the clock trees, balanced the four core-clock groups and repaired hold after
-the tree with delay cells (`flow/hold_fix.tcl`: 11,298 cells; on placement
-parasitics 9 endpoints remain at FF, worst -1.5 ps, none at SS, at no setup
-cost), and its detailed route was stopped in its fourth iteration with 1,301
-violations after the third: the first three iterations took 34, 54 and 45
-minutes on twelve threads, too slow to end within a working session. GDS,
-the sign-off command's layout, timing, power, IR, DRC and LVS checks, and the
-project's own checks on the routed netlist have not run. On the clock-tree
-database the sign-off command's logic checks pass (size, structure,
-equivalence with the synthesised netlist in functional mode, equivalence with
-the RTL with 56 of 39,295 compare points by random cycles and the rest by
-proof, crossings, the gate-level bench), as do its placement, grid and macro
-checks and the project's scan shift simulation of all sixteen chains. Setup
-after the tree misses by 130.5 ps at the pick register's clock gate, and by
-97 ps on the window's row registers in run 12's report of the same tree; an
-RTL change is called for. Every open
-item stands in `signoff/pending`.
+The block is not signed off. Run 16 was the first full pass: the detailed
+router ended its four iterations with 12 violations, the ECO stage filled and
+extracted the routed block, the GDS was written, and `make signoff` ran from a
+fresh clone on the same build folder. The sign-off command ran every check, but neither of its runs gave a verdict: the audits behind its sdc, constrained and exceptions checks ran for over an hour in the shift and capture modes on the routed block, and the runs were stopped with the working session. The misses that it
+lists are setup at SS (-236.3 ps in func, 3,154 endpoints), hold at SS, TT
+and FF in every mode (worst -43.5 ps, 640 endpoints at FF in func), the
+routing and DRC rules that the router's patches were meant to meet,
+static IR drop (3.44% on VDD and 3.12% on VSS against 2.4%), slew on 18
+pins, 19 scan ports without a buffer, and one short from VSS to a window clock
+net. Every miss stands in `signoff/pending` with its figure. The ECO stage
+dropped the router's patches by extracting before it wrote its database; with
+that fixed (b1c3242) a second sign-off run of the same routed block found the
+GDS complete and the patch-bound rules reduced, as `runs/r16_first_full_pass.rst`
+lists.
 
-A suspected cause of the router's trouble, not yet confirmed by the
-router's marker locations, is the packing after the tree: 45% of the cell
-area of run 14's clock-tree database lies in 5 um bins over 60% density (3.1%
-on its placed database), as the clock buffers and hold cells went in beside
-their loads. Run 15 tried a lower placement density with padding: after the tree
-16.4% of the cell area lay over 60%, but setup lost 17 ns of total negative
-slack at placement and 41 ns after the tree, so that setting was not taken.
+Since run 16 the RTL and the clock-tree stage have changed, and their next
+full pass has not been routed. The window's eligibility is registered a cycle
+ahead (a ready bit) and its pick register loads by an enable, which took
+placed setup from -43.0 ps to +30.5 ps and the clock tree's worst slack on
+placement parasitics from -130.5 ps to -23.2 ps (runs 18 to 20). A review of
+the ready bit found that a chain of overlapping 1x1-rate quads is now picked
+every other cycle (31 cycles for 16 quads, bench figure
+`overlap_chain_cycles`), short of the one coarse quad per cycle that the
+requirements state: that deviation is open for the customer to accept. Clock
+gates now stand at the centre of their registers before the tree is built,
+the tree uses BUFx12, and the hold repair puts no delay cell at an SRAM pin
+that has a gate before it, which together cut the hold cells from 11,298 to
+9,484 and the clock cells from 688 to 437 um2. Placement parasitics read the
+routed block of run 16 about 100 ps optimistic on its worst path, so these
+figures are not yet routed ones.
+
+RTL freeze is not declared: the RTL changed after the routed pass, and the
+routed standard-cell area, utilization and 3:2 outline at 56% are to come
+from the next full pass of the changed RTL.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -45,26 +53,29 @@ apply.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Worst setup slack at SS, placed (5% OCV, 27 ps uncertainty, scan flops, chains and clock gates in) | no worse than -45 ps | +16.2 ps | run 4, 9d520ba |
+| Worst setup slack at SS, placed (5% OCV, 27 ps uncertainty, scan flops, chains and clock gates in) | no worse than -45 ps | +30.5 ps (placement parasitics, ideal clocks) | run 18, b30ec4b |
 | Window depth | multiple of 8 from 32 to 64, nearest 50,000 cells | 56 (47,915 synthesized cells) | run 1, 18f46d5 |
-| Outline | 3:2 at 56% routed utilization | 221.13 x 147.42 um (estimate from synthesis) | run 3, a1056fc |
-| Placed utilization | 50 to 56% (floorplan check) | 52.8% | run 4, 9d520ba |
-| Global-route overflow after placement | none | 0 (545 of 777 M3 tracks used at the result-store channel mouth) | run 4, 9d520ba |
-| Scan groups | flop counts within 10% of each other | 3,173 / 3,156 / 3,041 / 3,139 (4.3%) | run 4, 9d520ba |
-| Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 794 flops; shift simulation passes on the clock-tree netlist with the hold cells | run 14, 5a9d357 |
-| `drain_cycles` | at most 272 | 265 | bench, b62de6c |
-| `quad_cycles` | at most 528 | 512 | bench, b62de6c |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, b62de6c |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches (`signoff --only coverage`, in CI) | b62de6c |
-| Gate-level bench | every run from three random starts and all ones | 24 of 24 on the synthesized netlist and on run 14's clock-tree netlist with the hold cells | `signoff --only gatesim -D final=4_cts`, 5a9d357 |
-| Structure and crossings | no unlisted constant, unread input or crossing | pass on run 14's clock-tree netlist | `signoff --only structure,crossings -D final=4_cts`, 5a9d357 |
-| Setup after the clock tree and hold repair | met at SS | -130.5 ps at the pick register's clock-gate enable; 804 failing endpoints, TNS -17.05 ns (placement parasitics); run 12's tree report on the same tree before the hold repair: -97.2 ps on window row registers | run 14, 5a9d357 |
-| Core-clock group skew | | group means 398.5 / 414.2 / 408.8 / 413.5 ps at SS, within 16 ps (48 ps in run 9) | run 14, 5a9d357 |
-| Hold after the clock tree | met at SS and FF in every mode | repaired by 11,298 delay cells: 9 endpoints at FF, worst -1.5 ps, none at SS (placement parasitics, flow SDC); routed hold not reached | run 14, 5a9d357 |
-| Logic checks on the clock-tree database | pass | size, structure, equiv, rtl, crossings, gatesim pass; placement, grid and macros pass | run 14, 5a9d357 |
-| Utilization and SLVT share | 56% of the core; at most 35% SLVT cells | 57.64% with the hold cells (the 3:2 outline at 56% would be 224.37 x 149.58 um); SLVT 5.10% (`make targets` on the clock-tree database) | run 14, 5a9d357 |
-| Global route | no overflow | 0 on every layer, 25.2% of resources, 607,594 um | run 14, 5a9d357 |
-| Detailed route, GDS, IR on the routed block, DRC, LVS, timing at SS/TT/FF | the specification's | not reached: detailed route stopped in its fourth iteration with 1,301 violations after the third | run 14, 5a9d357 |
+| Outline | 3:2 at 56% routed utilization | 221.13 x 147.42 um (estimate from synthesis); not fixed, since RTL freeze is not declared | run 3, a1056fc |
+| Placed utilization | 50 to 56% (floorplan check) | 52% | run 18, b30ec4b |
+| Scan groups | flop counts within 10% of each other | 2,469 / 3,212 / 3,041 / 3,139 registers on the core-clock groups with the ready bit (the scan group counts of the chain file are in the floorplan check, which passes) | run 20, cc007ba |
+| Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 794 flops; the shift simulation passes on the routed netlist (922 shift cycles) | run 16, 7d97e4a |
+| `drain_cycles` | at most 272 | 265 | bench, cc007ba |
+| `quad_cycles` | at most 528 | 512 | bench, cc007ba |
+| Pick rate of overlapping quads | one coarse quad per cycle in each direction | 16 overlapping 1x1 quads picked in 31 cycles (`overlap_chain_cycles`); a deviation of the ready bit, open | bench, cc007ba |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run`, run 16 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches (in CI) | `signoff run`, run 16; bench-check, cc007ba |
+| Logic checks | pass | size, structure, equiv, rtl, crossings, gatesim (24 of 24), bench (20 of 20), placement, grid, macros pass on the routed block | `signoff run`, run 16 |
+| Setup at SS, routed, extracted | met | -236.3 ps in func, 3,154 of 26,264 endpoints, TNS -159.7 ns | `signoff run`, run 16 |
+| Setup after the clock tree | met at SS | -23.2 ps, 61 endpoints, TNS -0.31 ns (placement parasitics, which read run 16 about 100 ps optimistic) | run 20, cc007ba |
+| Hold, routed, extracted | met at SS, TT and FF in every mode | misses everywhere: worst -43.5 ps (shift and capture at SS), 640 endpoints at FF in func (-23.1 ps) | `signoff run`, run 16 |
+| Hold after the clock tree | met at SS and FF | 9,484 delay cells; 10 endpoints at FF (-8.4 ps), 1 at SS (-8.1 ps) on placement parasitics | run 20, cc007ba |
+| Core-clock group skew | | group means 420.7 to 438.6 ps at SS, within 18 ps | run 20, cc007ba |
+| Global route | no overflow | 0 on every layer (25.16% of resources, 607,594 um); run 20's tree: 0, 23.35%, 566,292 um | run 16; run 20 |
+| Detailed route | no violation | 12 router violations after four iterations (3 h 23 min with the global route, twelve threads); sign-off's routing check finds only those 12 once the ECO stage keeps the router's patches (b1c3242) | run 16 |
+| DRC, LVS | no class of error beyond a stock block's | DRC: V4.S.1-2-3, 1 marker on the 69 windows that the deck sampled; LVS (traced, the kit has no deck): 1 short from VSS to a window clock net (b1c3242) | `signoff run`, run 16 |
+| Static IR drop, functional peak | 2.4% per rail in the workload's peak window (the specification's 3% at 1.25 times that peak) | 3.44% on VDD, 3.12% on VSS (SRAM powers as stated, typical-only models: an estimate) | `signoff run`, run 16 |
+| Slew | 0.32 ns at SS | 18 pins over in each mode, worst 0.452 ns | `signoff run`, run 16 |
+| Utilization and SLVT share | 56% of the core; at most 35% SLVT cells | 57.64% routed (standard cells 9,480.1 um2 with taps, RTL before the ready bit; the 3:2 outline at 56% would be 224.37 x 149.58 um); SLVT 5.10% | run 16, 7d97e4a |
 
 Runs are recorded in `runs/`, one record for each run that decided something.
 
