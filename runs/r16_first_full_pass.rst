@@ -94,7 +94,9 @@ and exceptions checks ran for the shift and capture modes at SS for over an
 hour each (the func audit took 24 minutes; on the placed database in CI all
 three take under five), and the runs were stopped with the session, with
 clocks, sdc, constrained, exceptions, goals, faults and record unreported.
-CLOCKS_REST
+A run of the clocks, goals and faults checks alone (``--only``, on the second
+run's block, four threads) went into the same audits and was stopped as
+well.
 
 The project's own checks on the routed block (run in the first clone, as
 ``make signoff`` runs them):

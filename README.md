@@ -14,17 +14,19 @@ ASAP7 at 1.1 GHz, with eleven SRAM macros.
 The block is not signed off. Run 16 was the first full pass: the detailed
 router ended its four iterations with 12 violations, the ECO stage filled and
 extracted the routed block, the GDS was written, and `make signoff` ran from a
-fresh clone on the same build folder. The sign-off command ran every check, but neither of its runs gave a verdict: the audits behind its sdc, constrained and exceptions checks ran for over an hour in the shift and capture modes on the routed block, and the runs were stopped with the working session. The misses that it
-lists are setup at SS (-236.3 ps in func, 3,154 endpoints), hold at SS, TT
-and FF in every mode (worst -43.5 ps, 640 endpoints at FF in func), the
-routing and DRC rules that the router's patches were meant to meet,
-static IR drop (3.44% on VDD and 3.12% on VSS against 2.4%), slew on 18
-pins, 19 scan ports without a buffer, and one short from VSS to a window clock
-net. Every miss stands in `signoff/pending` with its figure. The ECO stage
-dropped the router's patches by extracting before it wrote its database; with
-that fixed (b1c3242) a second sign-off run of the same routed block found the
-GDS complete and the patch-bound rules reduced, as `runs/r16_first_full_pass.rst`
-lists.
+fresh clone on the same build folder. The sign-off command ran every check,
+but neither of its two runs gave a verdict, because the audits behind its sdc,
+constrained and exceptions checks ran for over an hour in the shift and
+capture modes on the routed block and were stopped with the working session.
+The misses that the runs list are setup at SS (-236.3 ps in func, 3,154
+endpoints), hold at SS, TT and FF in every mode (worst -43.5 ps in shift and
+capture at SS, 640 endpoints at FF in func), static IR drop (3.44% on VDD and
+3.12% on VSS against 2.4%), slew on 18 pins, 19 scan ports without a buffer,
+the router's 12 violations and one short from VSS to a window clock net. The
+first run also found the router's patches missing from the GDS, since the ECO
+stage extracted before it wrote its database; with that fixed (b1c3242) the
+second run found only the router's own violations in the routing check and
+one marker in DRC. Every miss stands in `signoff/pending` with its figure.
 
 Since run 16 the RTL and the clock-tree stage have changed, and their next
 full pass has not been routed. The window's eligibility is registered a cycle
@@ -114,6 +116,6 @@ writes no check of its own where `signoff` has one.
 | `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share |
 | `make scan-shift`, `make reset-x` | The project's own scan shift simulation on the routed netlist and four-state reset simulation, each with a test on a planted fault (`-test` targets) |
 
-`.ci/run` installs pytest and calls `make ci`. On eight threads it took 44
-minutes on a clean clone with an empty home folder, most of it synthesis and
-timing-driven global placement.
+`.ci/run` installs pytest and calls `make ci`. On eight threads it took 49
+minutes (at b8186a7) on a clean clone with an empty home folder, most of it
+synthesis and timing-driven global placement.
