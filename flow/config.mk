@@ -97,6 +97,14 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 export ECO_HOLD_ROUNDS = 6
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_RESERVE = 10
+# a buffer at each port that meets logic (sign-off's port_buffers), the
+# specification's slew limit for the repair (ps), rounds of threshold swap
+# on the paths that fail setup, and passes of the resizer's setup repair
+# (sizing; it made no step in 20 minutes on run 16's 2,290 endpoints)
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_MAX_SLEW = 320
+export ECO_SETUP_PASSES = 0
+export ECO_VT_ROUNDS = 4
 # The router works over the whole block again, not only the changed nets, and
 # each iteration at this size takes 15 to 50 minutes (run 14): one iteration
 # routes the new nets, and what it leaves stands in sign-off's drc.
