@@ -94,7 +94,7 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 # eco
 # hold repair on the routed database (flow/eco.tcl, flow/hold_fix.tcl), in ps;
 # with no rounds the stage only fills the routed database and reports it
-export ECO_HOLD_ROUNDS = 6
+export ECO_HOLD_ROUNDS = 0
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_RESERVE = 10
 # a buffer at each port that meets logic (sign-off's port_buffers), the
