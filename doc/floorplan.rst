@@ -47,6 +47,15 @@ synthesis report of the flow's synthesis stage; see the run records).
      - 32,160 um2
      - (8,928 + 9,081) / 0.56
 
+At RTL freeze the outline is fixed from the routed block of the frozen RTL
+(run 21): standard cells 9,006.2 um2 routed, taps included, and 9,333.9 um2
+with the 4,471 hold cells that the ECO placed on the same routed database to
+close hold on extracted parasitics. With the macros' 9,081 um2, 56% of the
+core gives a 3:2 die of 223.56 x 149.04 um (33,319 um2) on the row grid, with
+a core of 222.48 x 147.96 um (548 rows), as the project's target check
+(``make targets``) derives it. The next full pass builds that outline; run 21
+and the runs before it were built on the planning outline below.
+
 The core is 220.05 x 146.34 um (32,202 um2). Its height is a whole number of
 0.27 um rows, its width a whole number of 0.054 um sites, and with the 0.54 um
 margin the die is exactly 3:2. The margin keeps the bottom supply rail, and its
@@ -186,9 +195,11 @@ Power grid
      - 12.5
      - Mesh, block supply pins
 
-Each entry from M7 up is a VDD and VSS pair, 1.6 um apart, and every M8 and M9
-pair is centred under a bump row or column or halfway between two, so that each
-bump lands on a strap of its own net. The M6 to M7 vias use a cut pitch of
+Each entry from M7 up is a VDD and VSS pair, 1.6 um apart. ``pdngen`` reads
+``-offset`` as the first strap's centre line, so the pairs stand 0.8 um west
+(and south) of the bump rows and columns that they were meant to straddle:
+each bump still lands on a strap of its own net, at that strap's edge (run 21
+record). The next pass's grid corrects the offset. The M6 to M7 vias use a cut pitch of
 0.34 x 0.08 um and the M8 to M9 vias 0.114 um, because the default arrays break the
 via spacing rules.
 

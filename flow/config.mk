@@ -92,8 +92,14 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 
 # eco
-# hold repair on the routed database (flow/eco.tcl, flow/hold_fix.tcl), in ps;
-# with no rounds the stage only fills the routed database and reports it
+# The stage (flow/eco.tcl) times the routed database on its extracted wires
+# and swaps cells on paths that fail setup to SLVT, which keeps every wire.
+# Hold repair (flow/hold_fix.tcl, margins in ps), port buffers and slew
+# repair need the router again, and run only with hold rounds: on run 21 the
+# router then went over the whole block (its first pass had 11,210
+# violations at 80%, where the route stage's had 8,021), so a clean result
+# takes the route stage's four passes. Run 21's checkpoint has no rounds;
+# hold moves ahead of routing in the next pass.
 export ECO_HOLD_ROUNDS = 0
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_RESERVE = 10
@@ -105,7 +111,6 @@ export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_MAX_SLEW = 320
 export ECO_SETUP_PASSES = 0
 export ECO_VT_ROUNDS = 4
-# The router works over the whole block again, not only the changed nets, and
-# each iteration at this size takes 15 to 50 minutes (run 14): one iteration
-# routes the new nets, and what it leaves stands in sign-off's drc.
-export ECO_ROUTE_ITERATIONS = 1
+# the router's last iteration with hold rounds (0 to this); each pass over the
+# whole block takes 24 to 56 minutes on twelve threads (run 21)
+export ECO_ROUTE_ITERATIONS = 3

@@ -218,3 +218,13 @@ mode, unless the record says otherwise.
      -
      -
      - the RTL and tree for the next full pass (:doc:`r20_pick_enable`)
+   * - 21
+     - 6933dd0
+     - GDS; sign-off without the sdc audits
+     - +4.1 (routed, extracted, after 365 threshold swaps; -37.7 before them)
+     - 0
+     - -29.6 at SS, -20.2 at FF (303 endpoints), no ECO hold repair
+     - 0 (global route); 14 router violations after four iterations
+     - no marker beyond a stock block's on 69 windows; 4 shorts in LVS
+     - 9,006.2 with taps (56.17%); 9,333.9 with the ECO's hold cells (57.19%)
+     - the changed RTL routes and meets setup; RTL freeze with the outline 223.56 x 149.04 um; hold before routing and the denser grid for the next pass (:doc:`r21_routed_pass`)
