@@ -41,8 +41,10 @@ clean result takes the route stage's four passes (two and a half hours), so
 run 21's checkpoint was built without the ECO's hold rounds. The next full
 pass repairs hold to 30 ps after the tree instead of 5 ps, and builds a
 denser grid (M8 and M9 pairs and M7 stacks every 6.25 um), which took the
-project's own IR figure on run 16's block from 5.68% to 2.66%; both are on
-branch `next-grid`, not yet built.
+project's own IR figure on run 16's block from 5.68% to 2.66%. Both are on
+branch `next-grid` with the outline fixed at RTL freeze; that pass is not yet
+routed, and main keeps run 21's flow so that `make signoff` finds its stages
+up to date.
 
 RTL freeze is declared on the RTL of run 21 (commit cc007ba's RTL, unchanged
 since). Its routed standard-cell area is 9,006.2 um2 with taps (8,915.4
