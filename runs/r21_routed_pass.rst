@@ -66,8 +66,12 @@ result needs the four passes of the route stage, about two and a half hours.
 The ECO with hold rounds was stopped in that first pass. The checkpoint that
 was signed off (below) is the ECO without hold rounds: threshold swaps, fill
 and extraction (branch ``release21``, 223 s), so that the router's 14
-violations stand; hold is left to the next pass, whose repair after the tree
-aims at 30 ps (branch ``next-grid``, bd4e73a).
+violations stand; hold is left to the next pass. A hold margin of 30 ps at
+the tree in place of 5 ps was tried there (branch ``next-grid`` on the frozen
+outline, floorplan to clock tree, 1,795 s): 15,815 endpoints were under it,
+and the repair put in 34,408 cells in four rounds, against 9,484 at 5 ps in
+run 20, so the margin went back to 5 ps (a837544) and the routed misses stay
+with the ECO, whose router needs the four passes.
 
 ECO stage, developed on run 16's routed block
 ----------------------------------------------

@@ -38,13 +38,15 @@ Hold is the open timing item. The ECO stage can repair it on the extracted
 block (4,471 delay cells closed every endpoint on run 21's extracted
 parasitics), but the router then works over the whole block again, and a
 clean result takes the route stage's four passes (two and a half hours), so
-run 21's checkpoint was built without the ECO's hold rounds. The next full
-pass repairs hold to 30 ps after the tree instead of 5 ps, and builds a
-denser grid (M8 and M9 pairs and M7 stacks every 6.25 um), which took the
-project's own IR figure on run 16's block from 5.68% to 2.66%. Both are on
-branch `next-grid` with the outline fixed at RTL freeze; that pass is not yet
-routed, and main keeps run 21's flow so that `make signoff` finds its stages
-up to date.
+run 21's checkpoint was built without the ECO's hold rounds. A larger hold
+margin at the tree does not serve: at 30 ps in place of 5 ps, 15,815
+endpoints fell under it and the repair put in 34,408 cells. The next full
+pass keeps the ECO's hold repair and gives its router the four passes. It
+also builds a denser grid (M8 and M9 pairs and M7 stacks every 6.25 um),
+which took the project's own IR figure on run 16's block from 5.68% to
+2.66%. The grid and the outline fixed at RTL freeze are on branch
+`next-grid`, not yet routed; main keeps run 21's flow so that `make signoff`
+finds its stages up to date.
 
 RTL freeze is declared on the RTL of run 21 (commit cc007ba's RTL, unchanged
 since). Its routed standard-cell area is 9,006.2 um2 with taps (8,915.4
