@@ -98,8 +98,8 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 # repair need the router again, and run only with hold rounds: on run 21 the
 # router then went over the whole block (its first pass had 11,210
 # violations at 80%, where the route stage's had 8,021), so a clean result
-# takes the route stage's four passes. Run 21's checkpoint has no rounds;
-# hold moves ahead of routing in the next pass.
+# takes the route stage's four passes (ECO_ROUTE_ITERATIONS = 3). Run 21's
+# checkpoint has no rounds.
 export ECO_HOLD_ROUNDS = 0
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_RESERVE = 10
