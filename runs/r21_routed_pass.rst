@@ -60,16 +60,16 @@ the fast corner's extracted clock skew leaves 507 endpoints failing
 The ECO's router does not route only the changed nets: its first pass went
 over the whole block, with the violation counts of a first pass from
 scratch (run 21's own first pass had 8,021 at 80%). With
-``ECO_ROUTE_ITERATIONS = 1`` it would have ended after its second pass, near
-the 1,889 violations that the route stage had after its second; a clean
-result needs the four passes of the route stage, about two and a half hours.
+``ECO_ROUTE_ITERATIONS = 1`` it would have stopped after its second pass,
+where the route stage still had 1,889 violations; a clean result needs the
+four passes of the route stage, about two and a half hours.
 The ECO with hold rounds was stopped in that first pass. The checkpoint that
 was signed off (below) is the ECO without hold rounds: threshold swaps, fill
 and extraction (branch ``release21``, 223 s), so that the router's 14
 violations stand; hold is left to the next pass. A hold margin of 30 ps at
 the tree in place of 5 ps was tried there (branch ``next-grid`` on the frozen
 outline, floorplan to clock tree, 1,795 s): 15,815 endpoints were under it,
-and the repair put in 34,408 cells in four rounds, against 9,484 at 5 ps in
+and the repair put in 34,408 cells, against 9,484 at 5 ps in
 run 20, so the margin went back to 5 ps (a837544) and the routed misses stay
 with the ECO, whose router needs the four passes.
 
