@@ -156,6 +156,44 @@ def macros(block, core):
     check("result-store channel open to cells", open_channel, "no hard blockage" if open_channel else "blocked")
 
 
+def pin_tracks(block):
+    """Every signal pin of a macro centred on a track of its layer, across the
+    layer's direction: a pin between tracks has no way in for the router."""
+    off = []
+    pins = 0
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
+        orient = inst.getOrient()
+        if orient not in ("R0", "MY", "MX", "R180"):
+            check("macro pins on tracks", False, f"{inst.getName()} turned {orient}, not handled")
+            return
+        flip_x, flip_y = orient in ("MY", "R180"), orient in ("MX", "R180")
+        for mterm in inst.getMaster().getMTerms():
+            if mterm.getSigType() != "SIGNAL":
+                continue
+            for mpin in mterm.getMPins():
+                for geometry in mpin.getGeometry():
+                    layer = geometry.getTechLayer()
+                    if layer is None:
+                        continue
+                    grid = block.findTrackGrid(layer)
+                    x = (geometry.xMin() + geometry.xMax()) // 2
+                    y = (geometry.yMin() + geometry.yMax()) // 2
+                    x = box.xMin() + (width - x if flip_x else x)
+                    y = box.yMin() + (height - y if flip_y else y)
+                    if layer.getDirection() == "HORIZONTAL":
+                        centre, tracks = y, grid.getGridY() if grid else []
+                    else:
+                        centre, tracks = x, grid.getGridX() if grid else []
+                    pins += 1
+                    if centre not in set(tracks):
+                        off.append(f"{inst.getName()}/{mterm.getName()}")
+    check("macro pins on tracks", pins > 0 and not off, f"{pins - len(off)} of {pins} pins, off {off[:3]}")
+
+
 def keepouts(block):
     """No standard cell inside the halo that the rows keep around each macro."""
     halos = [box_of(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -378,6 +416,7 @@ def main():
     outline(block, core, die)
     utilization(block, core)
     macros(block, core)
+    pin_tracks(block)
     keepouts(block)
     pins(block, die)
     layers(block, config)

@@ -97,7 +97,7 @@ check-floorplan-test: place
 	! openroad -python -exit -no_splash $(flow_project)/flow/check_floorplan.py $(flow_faults)/placed.odb \
 	  $(flow_project)/tests/cases/config_faults.mk > $(flow_faults)/check.log 2>&1
 	@for expected in 'FAIL  north bank orientations' 'FAIL  every flop is a scan flop' 'FAIL  pin sides per interface' \
-	  'FAIL  bank channel [0-3] blocked' 'FAIL  macro keep-out' 'FAIL  sixteen chains' 'FAIL  signal layers M1 to M7' 'FAIL  pin layers M1 to M7' 'check_floorplan: .* failed'; do \
+	  'FAIL  bank channel [0-3] blocked' 'FAIL  macro keep-out' 'FAIL  macro pins on tracks' 'FAIL  sixteen chains' 'FAIL  signal layers M1 to M7' 'FAIL  pin layers M1 to M7' 'check_floorplan: .* failed'; do \
 	  grep -q -- "$$expected" $(flow_faults)/check.log || { echo "check-floorplan-test: no '$$expected'"; cat $(flow_faults)/check.log; exit 1; }; \
 	done
 	@echo "check-floorplan-test: every planted fault was reported"

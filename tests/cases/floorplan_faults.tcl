@@ -62,6 +62,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a result-store macro moved by a quarter of an M4 pitch, its pins between tracks
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] [expr {[$box yMin] - 12}]
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
 # a chain broken at one scan input
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
