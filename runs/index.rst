@@ -228,3 +228,13 @@ mode, unless the record says otherwise.
      - no marker beyond a stock block's on 69 windows; 4 shorts in LVS
      - 9,006.2 with taps (56.17%); 9,333.9 with the ECO's hold cells (57.19%)
      - the changed RTL routes and meets setup; RTL freeze with the outline 223.56 x 149.04 um; hold before routing and the denser grid for the next pass (:doc:`r21_routed_pass`)
+   * - 22
+     - 89dc9e8
+     - whole sign-off on run 21's checkpoint (no stage rebuilt)
+     - +4.1 (routed, extracted)
+     - 0
+     - -29.6 at SS, -20.2 at FF (303 endpoints)
+     - as run 21
+     - none beyond a stock block's on 69 windows; 4 shorts in LVS
+     - 8,915.4 without taps (sign-off's figure)
+     - verdict SIGNOFF OPEN: 23 checks pass, open routing, ir, lvs, slack, electrical; the sdc audits take about 50 minutes, not hours (:doc:`r22_whole_signoff`)

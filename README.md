@@ -11,28 +11,28 @@ ASAP7 at 1.1 GHz, with eleven SRAM macros.
 
 ![Routed layout of run 21, metal 3 to metal 7 of its GDS](runs/r21_layout.png)
 
-The block is not signed off. Run 21 routed the current RTL (the window's
-ready bit and the pick register by an enable) to GDS: the router ended its
-four iterations with 14 violations, the ECO stage swapped 365 cells on
-failing paths to SLVT, which needs no new wires, and the routed, extracted
-block meets setup in every mode at SS, TT and FF (worst +4.1 ps). The sign-off
-command then ran every check that does not wait for its sdc audits (run 21,
-1,105 s): lock, placement, size, structure, design, grid, equiv, parasitics,
-corners, crossings, macros, power, gatesim and rtl pass, and DRC finds no
-marker beyond a stock block's on its sampled windows. Open: hold at SS, TT and
-FF in every mode (worst -29.6 ps at SS, 303 endpoints at FF in func), static
-IR drop (3.45% on VDD, 3.14% on VSS against 2.4%), slew on 23 pins, 17 scan
-ports without a buffer, the router's violations and four shorts. Every miss
-stands in `signoff/pending` with its figure.
+The block is not signed off. Run 22, the first whole sign-off run (`make
+signoff SIGNOFF_ARGS="--record -j 8"` on run 21's checkpoint, 3,924 s), gave
+the verdict SIGNOFF OPEN for vrs_slice in func, shift and capture at SS, TT
+and FF: 23 checks pass (lock, placement, size, structure, grid, design, equiv,
+crossings, parasitics, corners, coverage, bench, macros, power, gatesim, drc,
+mutants, rtl, exceptions, clocks, constrained, sdc, goals), and five are open
+with the figures that `signoff/pending` lists: hold at SS, TT and FF in every
+mode (worst -29.6 ps at SS, 303 endpoints at FF in func), static IR drop
+(3.45% on VDD, 3.14% on VSS against 2.4%), slew on 23 pins and 17 scan ports
+without a buffer, the router's 10 violations and four shorts in LVS. The
+project's own checks in the same run: scan shift on all 16 chains and the
+four-state reset simulation (RTL and routed netlist) pass, routed
+utilization 56.17% and the SLVT share 12.21% pass, and static IR at 1.25
+times the peak fails in func (4.24% / 4.33% against 3%) and passes in shift.
 
-No sign-off run has yet given a verdict on a whole run. The audits behind
-the sdc, constrained and exceptions checks take about two and a half hours
-each for the shift and capture modes on the routed block (one query a port
-costs about 4 s there, against 0.7 s in func, since the four scan group
-clocks are timed together), and clocks, goals, faults and record wait for
-them. A whole run needs `SIGNOFF_ARGS="--record -j 12"`, so that the three
-modes' audits run at once, and about three hours; with three jobs they ran
-one after another.
+Run 21 routed the current RTL (the window's ready bit and the pick register
+by an enable) to GDS: the router ended its four iterations with 14
+violations, the ECO stage swapped 365 cells on failing paths to SLVT, which
+needs no new wires, and the routed, extracted block meets setup in every
+mode at SS, TT and FF (worst +4.1 ps). The sdc audits of the three modes,
+which run side by side with `-j 8` or more, took about fifty minutes in
+run 22.
 
 Hold is the open timing item. The ECO stage can repair it on the extracted
 block (4,471 delay cells closed every endpoint on run 21's extracted
@@ -45,8 +45,11 @@ pass keeps the ECO's hold repair and gives its router the four passes. It
 also builds a denser grid (M8 and M9 pairs and M7 stacks every 6.25 um),
 which took the project's own IR figure on run 16's block from 5.68% to
 2.66%. The grid and the outline fixed at RTL freeze are on branch
-`next-grid`, not yet routed; main keeps run 21's flow so that `make signoff`
-finds its stages up to date.
+`next-grid`; main keeps run 21's flow so that `make signoff` finds its
+stages up to date. On that outline the macros flush with the north edge
+first stood a fraction of an M4 pitch off the track grid, and the router
+found no way into the result store's pins; the floorplan check now asks
+every macro pin to sit on a track (run 23).
 
 RTL freeze is declared on the RTL of run 21 (commit cc007ba's RTL, unchanged
 since). Its routed standard-cell area is 9,006.2 um2 with taps (8,915.4
@@ -79,18 +82,19 @@ apply.
 | Pick rate of overlapping quads | one coarse quad per cycle in each direction | 16 overlapping 1x1 quads picked in 31 cycles (`overlap_chain_cycles`); a deviation of the ready bit, open | bench, cc007ba |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run`, run 16 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches (in CI) | `signoff run`, run 16; bench-check, cc007ba |
-| Logic checks | pass | size, structure, equiv, rtl, crossings, gatesim (24 of 24), placement, grid, macros, power, parasitics, corners pass on the routed block; bench (20 of 20) on the RTL | `signoff run --only`, run 21; bench-check, cc007ba |
-| Setup, routed, extracted | met at SS, TT and FF in every mode | met, worst +4.1 ps (after 365 threshold swaps in the ECO stage; -37.7 ps, 180 endpoints before them) | `signoff run --only`, run 21 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; routing, ir, lvs, slack and electrical open | `make signoff`, run 22 |
+| Logic checks | pass | size, structure, equiv, rtl, crossings, gatesim (24 of 24), placement, grid, macros, power, parasitics, corners, bench (20 of 20), coverage, mutants, sdc, clocks, constrained, exceptions and goals pass | `make signoff`, run 22 |
+| Setup, routed, extracted | met at SS, TT and FF in every mode | met, worst +4.1 ps (after 365 threshold swaps in the ECO stage; -37.7 ps, 180 endpoints before them) | `make signoff`, run 22 |
 | Setup after the clock tree | met at SS | -23.2 ps, 61 endpoints, TNS -0.31 ns (placement parasitics, which read run 16 about 100 ps optimistic) | run 20, cc007ba |
-| Hold, routed, extracted | met at SS, TT and FF in every mode | misses in every mode: func SS -29.6 ps (24 endpoints), TT -14.2 ps (34), FF -20.2 ps (303); no ECO hold repair in this checkpoint | `signoff run --only`, run 21 |
+| Hold, routed, extracted | met at SS, TT and FF in every mode | misses in every mode: func SS -29.6 ps (24 endpoints), TT -14.2 ps (34), FF -20.2 ps (303); no ECO hold repair in this checkpoint | `make signoff`, run 22 |
 | Hold after the clock tree | met at SS and FF | 9,484 delay cells; 10 endpoints at FF (-8.4 ps), 1 at SS (-8.1 ps) on placement parasitics | run 20, cc007ba |
 | Core-clock group skew | | group means 420.7 to 438.6 ps at SS, within 18 ps | run 20, cc007ba |
 | Global route | no overflow | 0 on every layer (23.35% of resources, 566,292 um) | run 21 |
 | Detailed route | no violation | 14 router violations after four iterations (2 h 53 min with the global route, twelve threads); sign-off's routing check lists 10 (3 V3 cut spacings, 2 spacings, 5 shorts) | run 21 |
-| DRC, LVS | no class of error beyond a stock block's | DRC: none beyond a stock block's on the 69 windows that the deck sampled; LVS (traced, the kit has no deck): 4 shorts left by the router | `signoff run --only`, run 21 |
-| Static IR drop, functional peak | 2.4% per rail in the workload's peak window (the specification's 3% at 1.25 times that peak) | 3.45% on VDD, 3.14% on VSS (SRAM powers as stated, typical-only models: an estimate); own check at 1.25 times: func 4.24% / 4.33%, shift 0.91% / 0.92% | `signoff run --only` and `make ir`, run 21 |
-| Slew, port buffers | 0.32 ns at SS; a buffer at every port | 23 pins over in each mode, worst 0.366 ns; 17 scan ports without a buffer | `signoff run --only`, run 21 |
-| Utilization and SLVT share | 56% of the core; at most 35% SLVT cells | 56.17% routed (standard cells 9,006.2 um2 with taps), 57.19% with the ECO's 4,471 hold cells placed (9,333.9 um2); SLVT 12.21% | `make targets`, run 21 |
+| DRC, LVS | no class of error beyond a stock block's | DRC: none beyond a stock block's on the 69 windows that the deck sampled; LVS (traced, the kit has no deck): 4 shorts left by the router | `make signoff`, run 22 |
+| Static IR drop, functional peak | 2.4% per rail in the workload's peak window (the specification's 3% at 1.25 times that peak) | 3.45% on VDD, 3.14% on VSS (SRAM powers as stated, typical-only models: an estimate); own check at 1.25 times: func 4.24% / 4.33%, shift 0.91% / 0.92% | `make signoff`, run 22 |
+| Slew, port buffers | 0.32 ns at SS; a buffer at every port | 23 pins over in each mode, worst 0.366 ns; 17 scan ports without a buffer | `make signoff`, run 22 |
+| Utilization and SLVT share | 56% of the core; at most 35% SLVT cells | 56.17% routed (standard cells 9,006.2 um2 with taps), 57.19% with the ECO's 4,471 hold cells placed (9,333.9 um2); SLVT 12.21% | `make signoff` (run 22) and `make targets` (run 21) |
 
 Runs are recorded in `runs/`, one record for each run that decided something.
 
@@ -126,7 +130,7 @@ writes no check of its own where `signoff` has one.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes. `cts` builds the trees, balances the core-clock groups and repairs hold with delay cells (`flow/hold_fix.tcl`); `route` is global and detailed routing on twelve threads (four router iterations); `eco` times the routed block on its extracted wires, swaps cells on paths that fail setup to SLVT and fills, and with `ECO_HOLD_ROUNDS` above 0 also buffers the ports, repairs slew and hold and routes again; its database is the one that `final` reads |
 | `make place-report` | Placed timing, cell mix, global route and the demand across the result-store channel mouth |
 | `make tree-report` | Failing setup and hold endpoints by kind (SRAM pin, flop, scan input, clock gate) on the clock tree as built, before any repair |
-| `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share. A whole run takes about three hours with `SIGNOFF_ARGS="--record -j 12"`, most of it the sdc audits of shift and capture |
+| `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share. A whole run took 3,924 s with `SIGNOFF_ARGS="--record -j 8"` on a built checkpoint (run 22), most of it the sdc audits, which need at least three jobs to run side by side |
 | `make scan-shift`, `make reset-x` | The project's own scan shift simulation on the routed netlist and four-state reset simulation, each with a test on a planted fault (`-test` targets) |
 
 `.ci/run` installs pytest and calls `make ci`. On eight threads it took 49
