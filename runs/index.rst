@@ -238,3 +238,13 @@ mode, unless the record says otherwise.
      - none beyond a stock block's on 69 windows; 4 shorts in LVS
      - 8,915.4 without taps (sign-off's figure)
      - verdict SIGNOFF OPEN: 23 checks pass, open routing, ir, lvs, slack, electrical; the sdc audits take about 50 minutes, not hours (:doc:`r22_whole_signoff`)
+   * - 23
+     - 69e1770 (branch next-grid)
+     - detailed route on the frozen outline with the denser grid
+     - (not timed; no ECO)
+     -
+     - 1,115 endpoints under 5 ps at FF after the tree's four rounds
+     - 0 (23.39% of resources, 566,305 um); 36 router violations after four iterations
+     - not run
+     - not measured
+     - macro pins on tracks (floorplan check); grid pairs only inside the core; IR on the denser grid 0.99% / 1.15% (sign-off) and 1.85% / 1.70% (own check, 1.25 times) (:doc:`r23_next_grid_route`)

@@ -49,7 +49,13 @@ which took the project's own IR figure on run 16's block from 5.68% to
 stages up to date. On that outline the macros flush with the north edge
 first stood a fraction of an M4 pitch off the track grid, and the router
 found no way into the result store's pins; the floorplan check now asks
-every macro pin to sit on a track (run 23).
+every macro pin to sit on a track (run 23). Run 23 then routed that outline
+with the denser grid (no overflow, 36 router violations after four
+iterations, ten of them north pins against VDD straps that reached past the
+core, since fixed on the branch), and on it the static IR drop fell to 0.99%
+on VDD and 1.15% on VSS in sign-off's analysis (3.45% and 3.14% in run 22)
+and to 1.85% / 1.70% in the project's own check at 1.25 times the peak; the
+SRAM powers in both are estimates.
 
 RTL freeze is declared on the RTL of run 21 (commit cc007ba's RTL, unchanged
 since). Its routed standard-cell area is 9,006.2 um2 with taps (8,915.4
