@@ -76,7 +76,11 @@ a session of its own, 30 s):
    signoff run --only ir,routing -D final=5_2_route (the workload's peak window, 2.4%):
      VDD worst drop 6.96 mV, 0.99%                      (run 22: 3.451%)
      VSS worst drop 8.08 mV, 1.15%                      (run 22: 3.140%)
-     (read from the IR tool's logs of that run; its routing check had not ended at the time of this record)
+     the ir check passed both drop items; its third item failed only on the branch's
+     pending row for ir, under which nothing failed any more (971 s)
+     routing: 4 of 13 items passed; the misses include the north pins on M7 against VDD
+     (EolKeepOut 2, spacing 4), M2 end-of-line keep-outs at (155.7, 102.4) um, and a
+     VSS short to a window entry's clock net on M3 at (71.2, 51.8) um
 
 The SRAM figures are the stated powers on typical-only models: estimates. The
 grid of 4d6b25b drops the last VDD pair on the north and east edges and was
