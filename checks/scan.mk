@@ -40,7 +40,11 @@ scan-shift-test: scan-description
 	  if [ "$$failed" != "$$expected" ] || [ "$$passed" != 14 ]; then \
 	    echo "scan-shift-test: expected chains $$expected alone to fail, got failures '$$failed' and $$passed passes"; exit 1; \
 	  fi
-	@echo "scan-shift-test: the cut chain $(SCAN_CUT_CHAIN), the wrong parity of chain $(SCAN_FLIP_CHAIN) and both damaged descriptions were rejected"
+	cd $(checks_project) && ! $(PYTHON) checks/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(scan_chains) \
+	  --work $(scan_test)/late --scan-en-late 1 > $(scan_test)/late.log 2>&1
+	cd $(checks_project) && grep -q "scan_shift: FAIL, scan_en changed 1.000 ns before a group clock edge" $(scan_test)/late.log || \
+	  { echo "scan-shift-test: scan_en set 1 ns before the first edge was not reported"; tail -5 $(scan_test)/late.log; exit 1; }
+	@echo "scan-shift-test: the cut chain $(SCAN_CUT_CHAIN), the wrong parity of chain $(SCAN_FLIP_CHAIN), both damaged descriptions and scan_en set 1 ns before the first edge were rejected"
 
 reset-x:
 	cd $(checks_project) && $(PYTHON) checks/reset_x.py --work $(CHECKS_WORK)/reset-x \

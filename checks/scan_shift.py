@@ -193,6 +193,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scan-en-late", type=float, default=None,
+                        help="set scan_en this many ns before the first clock edge (a test input)")
     options = parser.parse_args()
 
     work = Path(options.work).resolve()
@@ -231,6 +233,8 @@ def main():
 
     # shift
     simulate = ["vvp", "-n", str(work / "scan_shift.vvp"), f"+chains={table}", f"+cycles={cycles}", f"+seed={options.seed}"]
+    if options.scan_en_late is not None:
+        simulate.append(f"+scan_en_late={options.scan_en_late}")
     status = run(simulate, work / "sim.log", f"shift of {cycles} cycles")
     lines = (work / "sim.log").read_text().splitlines()
     passed = [line for line in lines if re.match(r"chain +\d+ .*, PASS$", line)]

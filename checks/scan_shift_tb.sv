@@ -94,6 +94,21 @@ module scan_shift_tb;
   logic  expected;
   logic  seen;
 
+  // The shift constraints give the paths from scan_en two group periods
+  // (constraints/test_modes.tcl): scan_en must hold for a whole group period
+  // (5 ns) before any group clock's rising edge. +scan_en_late=NS sets it
+  // NS before the first edge instead (a test input).
+  realtime scan_en_changed;
+  real     scan_en_late;
+  initial scan_en_changed = -1.0e9;
+  always @(scan_en) scan_en_changed = $realtime;
+  always @(posedge scan_clk[0] or posedge scan_clk[1] or posedge scan_clk[2] or posedge scan_clk[3]) begin
+    if ($realtime - scan_en_changed < 5.0) begin
+      $fatal(1, "scan_shift: FAIL, scan_en changed %0.3f ns before a group clock edge, under one 5 ns group period",
+             $realtime - scan_en_changed);
+    end
+  end
+
   initial begin
     scan_clk = '0;
     scan_in = '0;
@@ -139,8 +154,14 @@ module scan_shift_tb;
     if (table_words[4 * CHAINS] > 1 || table_words[4 * CHAINS + 1] > 1) begin
       $fatal(1, "scan_shift: FAIL, the shift values of scan_en and test_mode are not 0 or 1");
     end
-    scan_en = table_words[4 * CHAINS][0];
     test_mode = table_words[4 * CHAINS + 1][0];
+    if (!$value$plusargs("scan_en_late=%f", scan_en_late)) begin
+      scan_en_late = 5.0;
+    end
+    if (scan_en_late < 5.0) begin
+      #(5.0 - scan_en_late);
+    end
+    scan_en = table_words[4 * CHAINS][0];
 
     // bit 0 of every stream is in place before the first edge
     for (int c = 0; c < CHAINS; c++) begin
@@ -148,7 +169,11 @@ module scan_shift_tb;
       history[c][0] = pattern[c][0];
       scan_in[in_bit[c]] = pattern[c][0];
     end
-    #5;
+    if (scan_en_late < 5.0) begin
+      #(scan_en_late);
+    end else begin
+      #5;
+    end
 
     // group g rises at 1.25 g and falls 2.5 ns later in each 5 ns period;
     // its chains are sampled and fed 0.625 ns after its own rising edge,

@@ -4,15 +4,8 @@ read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
 set mode $::env(CHECK_MODE)
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# leaves every gated register untimed in shift mode. The case value moves from
-# the scan_en port to the scan flops' SE pins, and the ICG enables stay free.
-set moved_scan_enable 0
-if {[sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]] eq "1"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-  set moved_scan_enable 1
-}
+# The mode's SDC as written: the shift SDC holds scan_en at 1 on the scan
+# flops' SE pins, so that the clocks pass the clock gates.
 set failures 0
 
 proc fail {message} {
@@ -66,8 +59,6 @@ for {set i 2} {$i < [llength $kinds]} {incr i} {
   foreach finding [sta::check_timing_cmd {*}$flags] {
     foreach name [lrange $finding 1 end] {
       if {$kind eq "unconstrained_endpoints" && [unstitched $name]} continue
-      if {$kind eq "unconstrained_endpoints" && $moved_scan_enable && [regexp {/SE$} $name]
-          && [string match ICG* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} continue
       # an endpoint reached only from an asynchronous input that a
       # set_max_delay bounds, such as a reset synchronizer's first stage
       if {$kind eq "unconstrained_endpoints"} {

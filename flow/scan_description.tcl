@@ -75,9 +75,39 @@ proc control_value {port} {
   return [sta::pin_sim_logic_value [sta::get_port_pin_error port [get_ports $port]]]
 }
 
+# The value that the mode gives scan_en: the shift SDC holds it on the scan
+# flops' SE pins rather than on the port (OpenSTA would stop the clocks at
+# the clock gates), so the port's own value is read only where every SE pin
+# agrees with it or none has one.
+proc scan_enable_pins {} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"]] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc scan_enable_value {} {
+  set values {}
+  foreach pin [scan_enable_pins] {
+    dict set values [sta::pin_sim_logic_value $pin] 1
+  }
+  set port [control_value scan_en]
+  if {[dict size $values] != 1} {
+    error "scan_description: the scan flops' SE pins hold different values: [dict keys $values]"
+  }
+  set value [lindex [dict keys $values] 0]
+  if {$port in {0 1} && $port ne $value} {
+    error "scan_description: scan_en is $port on the port and $value on the SE pins"
+  }
+  return $value
+}
+
 # shift mode gives every flop its group clock
 read_sdc constraints/shift.sdc
-set shift_controls [list [control_value scan_en] [control_value test_mode]]
+set shift_controls [list [scan_enable_value] [control_value test_mode]]
 set clock_lines {}
 foreach group {0 1 2 3} {
   set clock [get_clocks scan_clk_g$group]
@@ -165,9 +195,11 @@ if {$unchained} {
   error "scan_description: $unchained scan flops are on no chain"
 }
 
-# capture keeps the clocks and releases scan_en
+# capture keeps the clocks and releases scan_en; the shift SDC's case values
+# on the SE pins would outlast it in this session
+unset_case_analysis [scan_enable_pins]
 read_sdc constraints/capture.sdc
-set capture_controls [list [control_value scan_en] [control_value test_mode]]
+set capture_controls [list [scan_enable_value] [control_value test_mode]]
 foreach group {0 1 2 3} {
   set clock [get_clocks scan_clk_g$group]
   lassign [$clock waveform] rise fall
