@@ -26,10 +26,16 @@ if {$::env(HOLD_SPEF) ne ""} {
   set parasitics "placement estimate"
 }
 
-# the port budgets count from the built tree's mean arrival, so the
-# parasitics are read first
+# The mode's SDC as written, or HOLD_SDC where it is given (a test input):
+# the report never moves a case value itself, so what it counts is what
+# sign-off and the top level read. The port budgets count from the built
+# tree's mean arrival, so the parasitics are read first.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set sdc constraints/$mode.sdc
+if {[info exists ::env(HOLD_SDC)] && $::env(HOLD_SDC) ne ""} {
+  set sdc $::env(HOLD_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 set near $::env(HOLD_NEAR)
@@ -45,6 +51,7 @@ foreach library $libraries {
 puts $out "libraries [llength $libraries] cell views [dict keys $views]"
 puts $out "database [file tail $::env(HOLD_DB)]"
 puts $out "parasitics $parasitics"
+puts $out "sdc $sdc"
 
 # endpoint classes: every pin that a hold check can end on, whatever the mode
 proc pins_of {pattern names} {
@@ -72,28 +79,6 @@ foreach port [get_ports -filter "direction == output"] {
   lappend output_pins [sta::get_port_pin $port]
 }
 dict set pins port $output_pins
-
-# OpenSTA disables the CLK to GCLK arc of a clock gate whose SE is held at 1,
-# so with scan_en at 1 on the port no register behind a clock gate launches or
-# captures in shift (8,985 of 12,565 SI pins untimed on run 26's placed
-# block). The case value moves from the port to the scan flops' SE pins, and
-# the clock gates' SE pins stay free, as the placement check does.
-if {[sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]] eq "1"} {
-  set before {}
-  dict for {class class_pins} $pins {
-    set count 0
-    foreach pin $class_pins {
-      if {[get_property $pin slack_min] eq "INF"} {
-        incr count
-      }
-    }
-    lappend before $class $count
-  }
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [pins_of SDF* SE]
-  set_case_analysis 1 $scan_enables
-  puts $out "scan enable moved to [llength $scan_enables] SE pins, untimed before $before"
-}
 
 # any other timed endpoint, so that none goes uncounted
 set known {}
@@ -143,10 +128,6 @@ proc untimed_reason {pin} {
   }
   if {[$pin is_top_level_port]} {
     return ""
-  }
-  if {$mode eq "shift" && [get_property $pin lib_pin_name] eq "SE"
-      && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    return scan_enable
   }
 
   # a synchronizer's first stage, reached only from the other functional

@@ -23,7 +23,6 @@ CLASSES = {
 }
 REASONS = {
     "constant": "held at 0 or 1 by the mode's case analysis or a tie cell",
-    "scan_enable": "clock-gate SE, at 1 in shift; the case value is set on the scan flops' SE pins instead",
     "asynchronous": "first synchronizer stage, reached only from the other functional clock or a raw reset, "
                     "whose hold the SDC cuts",
 }
@@ -38,7 +37,7 @@ LINES = {
     "libraries": re.compile(r"libraries (\d+) cell views ([A-Z ]+)"),
     "database": re.compile(r"database (\S+)"),
     "parasitics": re.compile(r"parasitics (.+)"),
-    "moved": re.compile(r"scan enable moved to (\d+) SE pins, untimed before ((?:\w+ \d+ ?)+)"),
+    "sdc": re.compile(r"sdc (\S+)"),
     "worst": re.compile(r"worst " + PATH),
     "endpoints": re.compile(r"endpoints (\d+) timed (\d+) failing (\d+) near (\d+) untimed (\d+) missed (\d+)"),
     "class": re.compile(r"class (\w+) pins (\d+) timed (\d+) failing (\d+) near (\d+) untimed (\d+) worst "
@@ -91,12 +90,8 @@ def read_run(path, mode, corner):
             if views != [corner.upper()]:
                 raise ReportError(f"{where}: cell views {' '.join(views)} at corner {corner.upper()}")
             run["libraries"] = int(match.group(1))
-        elif kind in ("database", "parasitics"):
+        elif kind in ("database", "parasitics", "sdc"):
             run[kind] = match.group(1)
-        elif kind == "moved":
-            words = match.group(2).split()
-            run["moved"] = int(match.group(1))
-            run["before"] = {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}
         elif kind == "worst":
             run["worst"] = parse_path(match)
         elif kind == "endpoints":
@@ -134,7 +129,7 @@ def read_run(path, mode, corner):
         else:
             raise ReportError(f"{where}: '{line}' under a clock pair")
 
-    for key in ("header", "libraries", "database", "parasitics", "worst", "totals"):
+    for key in ("header", "libraries", "database", "parasitics", "sdc", "worst", "totals"):
         if key not in run:
             raise ReportError(f"{path}: no {key} line")
     missing = [name for name in CLASSES if name not in run["classes"]]
@@ -209,6 +204,8 @@ def main():
              + ("the placement estimate of its parasitics (no extraction, so every figure is an estimate)"
                 if estimate else f"its extracted parasitics ({first['parasitics']})")
              + ", each mode and corner timed in an OpenROAD session of its own.",
+             "Each mode's SDC is read as written: "
+             + ", ".join(f"{mode} {runs[(mode, 'ss')]['sdc']}" for mode in MODES) + ".",
              f"Near-failing endpoints have a slack from 0 to {options.near:g} ps. The SRAM figures rest on the "
              "macros' typical-only models and are estimates.", "",
              f"{'mode':8} {'corner':6} {'worst (ps)':>10} {'failing':>8} {'near':>6} {'timed':>7} "
@@ -243,13 +240,6 @@ def main():
         for corner, label in zip(CORNERS if labels != [""] else ["ss"], labels):
             for (name, reason), number in counts[corner].items():
                 lines.append(f"  {mode:8} {label:3} {CLASSES[name]:22} {number:6d}  {REASONS[reason]}")
-        moved = runs[(mode, "ss")].get("before")
-        if moved:
-            figures = ", ".join(f"{number} {CLASSES[name]}" for name, number in moved.items() if number)
-            lines.append(f"  {mode}: with the case value on the scan_en port as the SDC sets it, OpenSTA left "
-                         f"{figures} without a hold check, because it passes no clock through a clock gate whose SE "
-                         f"is held at 1; the report sets the value on the {runs[(mode, 'ss')]['moved']} scan flops' "
-                         f"SE pins instead")
 
     misses = []
     for (mode, corner), run in runs.items():

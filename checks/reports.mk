@@ -15,7 +15,7 @@ hold_runs = $(foreach mode,$(hold_modes),$(foreach corner,$(hold_corners),hold-$
 
 .PHONY: reports reports-hold reports-test $(hold_runs)
 
-reports: reports-hold reports-ir scan-description
+reports: reports-hold reports-hold-sdc-test reports-ir scan-description
 	cp $(flow_scan_description) $(REPORTS_WORK)/
 	@echo "reports: hold, IR and scan chains in $(REPORTS_WORK)"
 
@@ -33,9 +33,33 @@ $(hold_runs): hold-%: $(HOLD_SOURCE)
 reports-hold: $(hold_runs)
 	cd $(flow_project) && $(PYTHON) checks/hold_report.py $(REPORTS_WORK)/hold $(REPORTS_WORK)/hold.txt --near $(HOLD_NEAR)
 
+# The report reads each mode's SDC as written. On the final database, the
+# release 1.0 shift SDC (tests/cases/shift_1_0.sdc, scan_en held on the
+# port) must leave scan and SRAM inputs untimed without a reason, and the
+# report must fail on it.
+hold_sdc_test = $(REPORTS_WORK)/hold-sdc-test
+.PHONY: reports-hold-sdc-test
+reports-hold-sdc-test: reports-hold
+	rm -rf $(hold_sdc_test) && mkdir -p $(hold_sdc_test)/runs
+	cp $(REPORTS_WORK)/hold/*.txt $(hold_sdc_test)/runs/
+	rm $(hold_sdc_test)/runs/hold_shift_ss.txt
+	$(flow_make) run RUN_SCRIPT=$(flow_project)/checks/hold.tcl RUN_LOG_NAME_STEM=hold_sdc_test NUM_CORES=1 \
+	  HOLD_MODE=shift HOLD_CORNER=ss HOLD_SDC=tests/cases/shift_1_0.sdc HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) \
+	  HOLD_NEAR=$(HOLD_NEAR) HOLD_PATHS=$(HOLD_PATHS) HOLD_OUT=$(hold_sdc_test)/runs/hold_shift_ss.txt > /dev/null
+	! $(PYTHON) $(flow_project)/checks/hold_report.py $(hold_sdc_test)/runs $(hold_sdc_test)/hold.txt \
+	  > $(hold_sdc_test)/report.log 2>&1
+	@for expected in 'shift SS scan inputs \(SI\): ' 'shift SS SRAM inputs: ' \
+	  'hold_report: FAIL: 9 runs, .* [1-9][0-9]* endpoints without a hold check or a reason'; do \
+	  grep -Eq -- "$$expected" $(hold_sdc_test)/report.log || \
+	    { echo "reports-hold-sdc-test: no '$$expected'"; tail -3 $(hold_sdc_test)/report.log; exit 1; }; \
+	done
+	@grep -E "^hold: shift SS" $(hold_sdc_test)/report.log || true
+	@echo "reports-hold-sdc-test: the release 1.0 shift SDC left scan and SRAM inputs untimed, and the report failed on it"
+
 # The report must accept the run set of tests/cases/hold_runs (run 26's
-# clock tree database), and refuse it without capture at TT and with a shift
-# run whose scan_en case stayed on the port, which leaves registers behind
+# clock tree database, each mode's SDC as written), and refuse it without
+# capture at TT and with the shift run of the release 1.0 shift SDC
+# (tests/cases/hold_untimed_shift_ss.txt), which leaves registers behind the
 # clock gates untimed without a reason.
 hold_test = $(REPORTS_WORK)/test
 reports-test:
