@@ -109,8 +109,11 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 # cells need the router again on the nets that they touch. Margins in ps.
 # The hold rounds are off: in run 26 the router, run again after 53 hold
 # cells, went over the whole block once more (18,078 markers after its first
-# pass) and stopped with 489, where the routed database had none and missed
-# hold on 4 endpoints by at most 2.4 ps at FF.
+# pass) and stopped with 489. The 4 endpoints that the ECO's own session read
+# at up to -2.4 ps at FF came from loading both corners in one session;
+# timed as sign-off times it, the routed database meets hold in every mode at
+# every corner (func FF +0.50 ps), so no hold round is needed. The rounds
+# still time in the ECO's own session, on the flow's SDC.
 export ECO_HOLD_ROUNDS = 0
 export ECO_HOLD_MARGIN = 4
 export ECO_SETUP_RESERVE = 10
@@ -121,9 +124,19 @@ export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_MAX_SLEW = 320
 export ECO_SETUP_PASSES = 0
 export ECO_VT_ROUNDS = 4
-# setup slack (ps) under which paths still take SLVT cells, and the slew (ps)
-# over which a pin's driver does, both on the extracted wires
-export ECO_VT_MARGIN = 15
+# The ECO times its database as sign-off does (flow/eco_timing.tcl): each
+# mode at each corner in a session of its own, on parasitics extracted with
+# the platform's via resistance, so many sessions side by side.
+export ECO_TIMING_MODES = func shift capture
+export ECO_TIMING_CORNERS = ss tt ff
+export ECO_TIMING_JOBS = 9
+# Setup slack (ps) under which paths still take SLVT cells, and the slew (ps)
+# over which a pin's driver does, both on the extracted wires. Timed so, the
+# ECO's worst setup and hold of each mode and corner equalled sign-off's
+# within 0.01 ps on run 26's final database, so the margin is the 1 ps bound
+# of that comparison rather than the 15 ps that one endpoint once needed
+# (sign-off read it 1.7 ps worse than the ECO's own session, run 26).
+export ECO_VT_MARGIN = 1
 export ECO_SLEW_TARGET = 300
 # the router's last iteration after the repairs
 export ECO_ROUTE_ITERATIONS = 20

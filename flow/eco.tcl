@@ -1,7 +1,11 @@
-# ECO on the routed database, timed on its extracted wires: threshold swaps
-# on the paths that fail setup, a buffer at each port that meets logic, slew
-# repair, hold repair at both corners, legalisation, incremental global and
-# detailed route of the nets that changed, fill.
+# ECO on the routed database, timed on its extracted wires in every mode at
+# every corner as sign-off times it (flow/eco_timing.tcl): threshold swaps,
+# which keep every wire, on the paths that fail or come within ECO_VT_MARGIN
+# of failing setup and on the drivers of pins over the slew target, then
+# fill. With ECO_HOLD_ROUNDS above 0 (off since run 26), a buffer at each
+# port that meets logic, slew repair, hold repair at both corners in this
+# session on the flow's SDC, legalisation, and incremental global and
+# detailed route of the nets that changed follow.
 # Reads ECO_DB_IN (the detailed router's database, without fill) and writes
 # ECO_DB_OUT, which the final stage reads.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -100,20 +104,75 @@ proc eco_unlock {} {
 # The routed wires are extracted by a second session, since extraction here
 # would drop the router's patches (min-area fills) from the database that this
 # stage writes.
+set eco_dir [file dirname [file normalize [info script]]]
 set spef_before $work/eco_before.spef
 set ::env(ECO_SPEF_OUT) $spef_before
-exec openroad -exit -no_init -no_splash \
-  [file join [file dirname [file normalize [info script]]] eco_extract.tcl] >@ stdout 2>@ stderr
+exec openroad -exit -no_init -no_splash [file join $eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
 read_spef $spef_before
-repair_report eco "routed, extracted"
+# this session's own view: the flow's SDC, both corners loaded at once
+repair_report eco "routed, extracted, flow SDC"
 
 # what each instance is before the ECO
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [repair_base_master [[$inst getMaster] getName]]]
 }
-if {$::env(ECO_VT_ROUNDS) > 0} {
-  repair_vt_swap eco $::env(ECO_VT_ROUNDS)
+
+# The database timed in every mode at every corner as sign-off times it
+# (flow/eco_timing.tcl), ECO_TIMING_JOBS sessions side by side. Returns a
+# dict: rows (mode corner setup hold failing_setup failing_hold) and swaps
+# (cell -> why).
+proc eco_time {db label} {
+  global work eco_dir
+  set dir $work/eco_timing
+  file mkdir $dir
+  set ::env(ECO_TIMING_DB) $db
+  set ::env(ECO_TIMING_SPEF) $::env(ECO_SPEF_OUT)
+  set jobs {}
+  foreach mode $::env(ECO_TIMING_MODES) {
+    foreach corner $::env(ECO_TIMING_CORNERS) {
+      file delete $dir/${mode}_$corner.tsv
+      lappend jobs "$mode $corner"
+    }
+  }
+  set session "ECO_TIMING_MODE=\$0 ECO_TIMING_CORNER=\$1 ECO_TIMING_OUT=$dir/\$0_\$1.tsv\
+    openroad -exit -no_init -no_splash [file join $eco_dir eco_timing.tcl] > $dir/\$0_\$1.log 2>&1\
+    || { echo eco timing: \$0 \$1 failed, see $dir/\$0_\$1.log >&2; exit 255; }"
+  set start [clock seconds]
+  exec xargs -P $::env(ECO_TIMING_JOBS) -L 1 sh -c $session << [join $jobs \n] >@ stdout
+  set rows {}
+  set swaps [dict create]
+  foreach job $jobs {
+    lassign $job mode corner
+    set file $dir/${mode}_$corner.tsv
+    if {![file exists $file]} {
+      error "eco timing: $mode $corner wrote no $file"
+    }
+    set in [open $file]
+    set lines [split [string trim [read $in]] \n]
+    close $in
+    if {[lindex $lines end] ne "end"} {
+      error "eco timing: $file ends early"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      set words [split $line \t]
+      switch [lindex $words 0] {
+        worst { lappend rows [lrange $words 1 end] }
+        swap { dict set swaps [lindex $words 1] [lindex $words 2] }
+        default { error "eco timing: unread line in $file: $line" }
+      }
+    }
+  }
+  if {[llength $rows] != [llength $jobs]} {
+    error "eco timing: [llength $rows] results for [llength $jobs] modes and corners"
+  }
+  puts "eco: $label: timed as sign-off times it in [expr {[clock seconds] - $start}] s"
+  foreach row $rows {
+    lassign $row mode corner setup hold failing_setup failing_hold
+    puts [format "eco: %s: %-8s %-3s setup %8.2f ps (%d failing), hold %8.2f ps (%d failing)" \
+            $label $mode $corner $setup $failing_setup $hold $failing_hold]
+  }
+  return [dict create rows $rows swaps $swaps]
 }
 
 # the SLVT twin of each named cell; returns how many were swapped
@@ -133,50 +192,36 @@ proc eco_swap_to_slvt {names} {
   return $count
 }
 
-# Sign-off read setup 1.7 ps worse than this stage on one endpoint at SS
-# (run 26), so logic cells on paths within ECO_VT_MARGIN ps also take SLVT.
-# The walk is that of repair_vt_swap: endpoint first, up to the launching
-# register, whose cell stays.
-set names {}
-foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_VT_MARGIN) \
-               -group_path_count 100000 -endpoint_path_count 1] {
-  foreach pin [lrange [[$end path] pins] 1 end] {
-    if {[get_property $pin is_port]} {
-      break
-    }
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $master]} {
-      break
-    }
-    lappend names [get_full_name [get_cells -of_objects $pin]]
+# Threshold swaps, which keep every wire: the logic cells on setup paths
+# under ECO_VT_MARGIN ps in any mode at any corner (with the launching
+# register where the path fails), and the drivers of pins over
+# ECO_SLEW_TARGET ps, each round on the database as the last round left it,
+# until a round finds none or ECO_VT_ROUNDS rounds have swapped.
+set timed_db $work/eco_timed.odb
+for {set round 0} {1} {incr round} {
+  write_db $timed_db
+  set timing [eco_time $timed_db "round $round"]
+  set swaps [dict get $timing swaps]
+  set why [dict create]
+  dict for {name reason} $swaps {
+    dict incr why $reason
   }
+  puts "eco: round $round: [dict size $swaps] cells to swap ([join [lmap {k v} $why {list $k $v}] {, }])"
+  if {[dict size $swaps] == 0 || $round == $::env(ECO_VT_ROUNDS)} {
+    break
+  }
+  puts "eco: round $round: [eco_swap_to_slvt [dict keys $swaps]] cells swapped to SLVT"
 }
-puts "eco: [eco_swap_to_slvt $names] cells on paths within $::env(ECO_VT_MARGIN) ps swapped to SLVT"
-
-# Pins over the slew limit on the extracted wires (run 26's sign-off: five at
-# SS, worst 0.358 ns at a clock-gate enable) get an SLVT driver, which keeps
-# every wire; buffers would need the router again.
-set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_text [sta::redirect_string_end]
-set names {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $slew_text] {
-  # the report prints bus bits without the escapes that the names keep
-  set found [get_pins -quiet $pin]
-  if {[llength $found] == 0} {
-    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-  }
-  if {[llength $found] == 0} {
-    error "eco: pin $pin of the slew report not found"
-  }
-  set pin $found
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    lappend names [get_full_name [get_cells -of_objects $driver]]
-  }
+file delete $timed_db
+set report [open $::env(REPORTS_DIR)/5_3_eco_timing.txt w]
+puts $report "# The ECO's last timing of its database, each mode at each corner in a session of"
+puts $report "# its own as sign-off times it (flow/eco_timing.tcl); written by flow/eco.tcl."
+puts $report "# mode corner setup_ps hold_ps failing_setup failing_hold"
+foreach row [dict get $timing rows] {
+  puts $report [join $row \t]
 }
-puts "eco: [llength $names] drivers of pins over $::env(ECO_SLEW_TARGET) ps, [eco_swap_to_slvt $names] swapped to SLVT"
-repair_report eco "after the margin and slew swaps"
+puts $report "# cells left under the margin or the slew target: [dict size [dict get $timing swaps]]"
+close $report
 
 # With no rounds, the stage only fills the routed database and reports its
 # timing; the repair, the incremental global route and the detailed router

@@ -1,0 +1,109 @@
+# The ECO's timer: one mode at one corner, in a session of its own, read as
+# sign-off reads it. The corner's Liberty for the three thresholds and the
+# macros' views, the database, the extracted parasitics (one set serves every
+# corner, as the kit has one set of extraction rules), the mode's SDC as
+# written and propagated clocks. With several corners in one session OpenSTA
+# times the fast corner with the slow corner's delays, and the flow's SDC,
+# which merges the modes and leaves scan_en free, times paths that no mode
+# has: so the ECO no longer times in its own session.
+#
+# Reads ECO_TIMING_DB, ECO_TIMING_SPEF, ECO_TIMING_MODE, ECO_TIMING_CORNER
+# (ss, tt or ff), ECO_VT_MARGIN and ECO_SLEW_TARGET (ps) and writes
+# ECO_TIMING_OUT, lines of tab-separated words:
+#   worst MODE CORNER SETUP_PS HOLD_PS FAILING_SETUP FAILING_HOLD
+#   swap CELL why        a logic cell on a setup path under the margin, or
+#                        the driver of a pin over the slew target
+set mode $::env(ECO_TIMING_MODE)
+set corner $::env(ECO_TIMING_CORNER)
+switch $corner {
+  ss { set libraries $::env(SLOW_LIB_FILES) }
+  ff { set libraries $::env(FAST_LIB_FILES) }
+  tt { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  default { error "eco timing: no corner $corner" }
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(ECO_TIMING_DB)
+read_spef $::env(ECO_TIMING_SPEF)
+# the port budgets count from the built tree's mean arrival, so the
+# parasitics are read first
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+# the checks that sign-off counts as slack: on-chip variation, recovery and
+# removal, and clock gating
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+set out [open $::env(ECO_TIMING_OUT) w]
+
+proc failing {delay} {
+  return [llength [find_timing_paths -path_delay $delay -slack_max 0 \
+                     -group_path_count 10000000 -endpoint_path_count 1]]
+}
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts $out [join [list worst $mode $corner [format %.3f [expr {$setup * 1e12}]] \
+                   [format %.3f [expr {$hold * 1e12}]] [failing max] [failing min]] \t]
+
+# Setup paths under the margin, walked from the endpoint back to the launching
+# register as repair_vt_swap walks them: the endpoint's cell keeps its master,
+# and so do clock gates, latches and macros. A failing path's launching
+# register takes SLVT too; on a path that only lies under the margin it stays.
+foreach end [find_timing_paths -path_delay max -slack_max $::env(ECO_VT_MARGIN) \
+               -group_path_count 100000 -endpoint_path_count 1] {
+  set path_failing [expr {[$end slack] < 0}]
+  foreach pin [lrange [[$end path] pins] 1 end] {
+    if {[get_property $pin is_port]} {
+      break
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    set launch [expr {[get_property $pin direction] eq "output" && [regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $master]}]
+    if {$launch && !$path_failing} {
+      break
+    }
+    if {[regexp {^(DHL|DLL|ICG|fakeram)} $master]} {
+      if {$launch} {
+        break
+      }
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R)$} $master]} {
+      puts $out [join [list swap [get_full_name $inst] [expr {$path_failing ? "setup" : "margin"}]] \t]
+    }
+    if {$launch} {
+      break
+    }
+  }
+}
+
+# Pins over the slew target get an SLVT driver, which keeps every wire.
+set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $slew_text] {
+  # the report prints bus bits without the escapes that the names keep
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] == 0} {
+    error "eco timing: pin $name of the slew report not found"
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    if {[regexp {_ASAP7_75t_(L|R)$} [get_property $inst ref_name]]} {
+      puts $out [join [list swap [get_full_name $inst] slew] \t]
+    }
+  }
+}
+puts $out end
+close $out
+puts "eco timing: $mode $corner: setup [format %.2f [expr {$setup * 1e12}]] ps, hold [format %.2f [expr {$hold * 1e12}]] ps"
