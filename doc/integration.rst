@@ -192,10 +192,21 @@ Modes and test controls
 Both controls are active high. ``test_mode`` selects the scan group clocks,
 blocks the raw resets and disables every SRAM. ``scan_en`` selects the scan
 input of every flop and is the test enable of every clock gate, so every gated
-clock runs during shift. Each mode's constraints hold both controls at the
-mode's values, so the change of ``scan_en`` between shift and capture is not
-timed in the block. The tester must let it settle before the next group clock
-edge.
+clock runs during shift.
+
+The func and capture constraints hold both controls at the mode's values on
+the ports. The shift constraints hold ``test_mode`` at 1 on its port but
+``scan_en`` at 1 on the SE pin of each of the 12,565 scan flops, not on the
+port: OpenSTA disables a clock gate's CLK to GCLK arcs once the gate's SE pin
+is a constant 1, although the gate then passes the clock, and with the value
+on the port every register behind the 86 clock gates would go untimed in
+shift (8,985 scan inputs and 526 SRAM inputs; release 1.0 shipped so). In
+shift, ``scan_en`` is an input with the test modes' 2 ns budget from
+``scan_clk_g0`` to the clock gates' SE pins, with two group periods for setup
+and hold at the launching edge: the tester must change it only between shift
+and capture, at least one group period (5 ns) before the next group clock
+edge. The project's scan shift bench asserts that period. Its change at the
+scan flops' SE pins is timed in no mode.
 
 Resets
 ------
@@ -579,15 +590,10 @@ the last three, which follow from the constraints.
    * - Antenna
      - Not applicable
      - The kit has no antenna rules
-   * - ``scan_en`` and ``test_mode``
-     - Their changes between modes
-     - Each mode's constraints hold them constant
-   * - Registers behind clock gates in shift
-     - Sign-off's shift timing does not time the 8,985 scan inputs and 526
-       SRAM inputs behind the 86 clock gates (counted on run 26's placed
-       block). The hold report of ``make reports`` times them.
-     - OpenSTA passes no clock edge through a clock gate whose SE pin is held
-       at 1, and the shift constraints hold ``scan_en`` at 1 on the port
+   * - ``test_mode``, and ``scan_en`` at the scan flops
+     - Their changes between modes. ``scan_en`` is timed in shift only to the
+       clock gates' SE pins, with two group periods.
+     - Each mode's constraints hold them constant at the flops
 
 Hand-off
 --------
