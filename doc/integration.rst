@@ -11,10 +11,13 @@ are on the south edge. What the ports carry and the order of events at them are
 given in the Graciosa-VRS interface document. This document gives what the top
 level must provide around the block.
 
-The block is signed off. The closing run (run 26) built the present outline
-from an empty build folder and gave SIGNOFF PASS for vrs_slice in func, shift
-and capture at SS, TT and FF, and the project's own checks passed on the same
-database. The one deviation from the requirements is listed under Deviations.
+The block is signed off as release 1.0.1 (commit 30aea52). Its release run
+(run 28) built it from an empty build folder on a clean clone, without moving
+the checkout, and gave SIGNOFF PASS for vrs_slice in func, shift and capture
+at SS, TT and FF; the project's own checks passed on the same database.
+Release 1.0 (0445818, run 26) had the same layout; 1.0.1 corrects its shift
+constraints (Modes and test controls) and the ECO's timing. The one deviation
+from the requirements is listed under Deviations.
 
 Pins
 ----
@@ -373,7 +376,7 @@ Scan chain description).
 The scan shift simulation (Graciosa-VRS verification, Scan shift simulation)
 shifts a pseudo-random pattern through all 16 chains of the routed netlist,
 with the chains, parities and control values read from the description below.
-It passed on run 26's routed netlist (931 shift cycles). The project
+It passed on run 28's routed netlist (931 shift cycles). The project
 generates no test patterns.
 
 Scan chain description
@@ -400,7 +403,9 @@ line.
      - ``scan_en`` or ``test_mode``, then ``active high`` or ``active low``
    * - ``mode``
      - ``shift`` or ``capture``, then the values of ``scan_en`` and
-       ``test_mode`` in that mode
+       ``test_mode`` in that mode, as the tester drives them on the ports
+       (in shift, the SDC holds ``scan_en`` on the scan flops' SE pins, and
+       the value is read there)
    * - ``clock``
      - Group clock, its group, and its period, rising and falling edge in ns,
        the same in shift and capture
@@ -495,12 +500,45 @@ the chip's budget leaves after the block's 3%.
      - 0.38%
      - 19.5 mW
 
-All figures are from run 26's final database. The own check takes the workload's activity from the
-testbench over the peak window (2379.3 to 2605.6 ns) in func and random
-patterns in shift and capture, with the SRAMs disabled there; its power
-covers the logic and the stated SRAM powers and differs from sign-off's,
-which counts the macros from their Liberty views. All of these figures are
-estimates (see Estimates).
+All figures are from run 28's final database. The own check takes the
+workload's activity from the testbench over the peak window (2379.3 to 2605.6
+ns) in func and random patterns in shift and capture, with the SRAMs disabled
+there. All of these figures are estimates (see Estimates).
+
+The two func power figures differ by what they count, not by the activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (func, peak window, run 28)
+     - Sign-off
+     - Own check
+   * - Standard cells (clock, sequential and combinational)
+     - @@ mW
+     - @@ mW
+   * - SRAM macros, from their Liberty views
+     - @@ mW
+     - not counted
+   * - SRAM macros, the stated powers (1.2, 2.0 and 0.8 mW a macro)
+     - 14.40 mW
+     - 14.40 mW
+   * - Total at the peak
+     - @@ mW
+     - @@ mW
+   * - Analysed
+     - @@ mW (at the peak)
+     - @@ mW (1.25 times the peak)
+
+Sign-off adds the stated SRAM powers to the macros' own Liberty power, so its
+total counts each macro twice; the own check puts the stated power in place of
+the Liberty one. The standard-cell figures differ by @@ mW. The two set their activity by
+different routes (the own check gives each register bit its toggle rate from
+the workload and analyses the clock multiplexers as buffers, so that the clock
+keeps its full rate, ``checks/ir_power.tcl``), and the difference was not
+traced further. Sign-off's parts are its run's figures
+(``clock_power_mw``, ``sequential_power_mw``, ``combinational_power_mw`` and
+``macro_power_mw``) and the sum of the macros' rows in its
+``power/instances.tsv``; the own check's are the lines of its report.
 
 Estimates
 ---------
@@ -549,8 +587,8 @@ accept.
 What was not checked
 --------------------
 
-These points come from the notes of the closing sign-off run (run 26), except
-the last three, which follow from the constraints.
+These points come from the notes of the release run's sign-off (run 28),
+except the last, which follows from the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -601,8 +639,10 @@ Hand-off
 ``make views`` writes the views of the final database into
 ``build/flow/views`` and reads each back in OpenROAD (Graciosa-VRS floorplan,
 Hand-off views). ``make reports`` times hold in func, shift and capture at SS,
-TT and FF on the final database and its SPEF, and writes the report by class
-with the scan chain description into ``build/flow/reports-handoff``. ``make
+TT and FF on the final database and its SPEF, each mode's SDC read as
+written, and writes the report by class with the scan chain description into
+``build/flow/reports-handoff``; it also times shift with the release 1.0 shift
+SDC and needs that report to fail. ``make
 ir`` writes the project's own static IR report for func and shift into
 ``build/checks/ir/ir_report.txt``, and sign-off's power and IR figures stand in
 the report of its run.
@@ -637,7 +677,10 @@ the report of its run.
    * - Constraints of each mode, written flat
      - ``vrs_slice_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - ``make views``
-     - No. They carry the 10% derate on the SRAM cells.
+     - No. They carry the 10% derate on the SRAM cells. The shift file holds
+       ``scan_en`` at 1 on the 12,565 scan flops' SE pins, gives the port the
+       2 ns budget from ``scan_clk_g0`` and two group periods for setup, and
+       times every register behind the clock gates (release 1.0.1)
    * - Scan chain description
      - ``6_final_scan.txt``
      - ``make scan-description``, copied by ``make reports``

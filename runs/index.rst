@@ -268,3 +268,13 @@ mode, unless the record says otherwise.
      - 0 router violations; none beyond a stock block's on 69 windows; LVS clean
      - 9,240 (sign-off's figure)
      - SIGNOFF PASS; ECO without hold rounds, with margin and slew threshold swaps (:doc:`r26_closing_run`)
+   * - 27
+     - 30aea52 (ECO stage on run 26's routed database)
+     - ECO and final stage, sign-off slack
+     - +3.35 (sign-off and ECO alike)
+     - 0
+     - +0.50 (FF)
+     - 0
+     - no router run
+     -
+     - shift SDC holds ``scan_en`` on the scan flops' SE pins; the ECO times each mode and corner as sign-off does, margin 1 ps (:doc:`r27_shift_sdc_and_eco_timer`)

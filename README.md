@@ -16,37 +16,47 @@ layout-picture`.
 
 ## Status
 
-The block is signed off. Run 26 gave SIGNOFF PASS for vrs_slice in func,
-shift and capture at SS, TT and FF (28 checks pass, 6 not applicable), and
-the project's own checks pass on the same routed database: scan shift on
-all sixteen chains, the four-state reset simulation on the RTL and the
-routed netlist, static IR per mode at 1.25 times the peak, and routed
-utilization with the SLVT share. On the same build `signoff run
-signoff/vrs_slice.toml --release` also gave SIGNOFF PASS (29 checks, the
-run's figures compared with `runs/signoff.csv`), and `make views` and `make
-reports` were run on it.
+Release 1.0.1 is signed off: the design and flow of commit 30aea52, built
+and judged by run 28. Run 28 is one uninterrupted `make signoff
+SIGNOFF_ARGS="--record -j 12"` on a clean clone of 30aea52 with an empty
+build folder under `/var/cache`, through to the verdict without moving the
+checkout: SIGNOFF PASS for vrs_slice in func, shift and capture at SS, TT and
+FF (@@ checks pass, @@ not applicable), and the project's own checks pass on
+the same routed database: scan shift on all sixteen chains, the four-state
+reset simulation on the RTL and the routed netlist, static IR per mode at 1.25
+times the peak, and routed utilization with the SLVT share. On the same build
+`signoff run signoff/vrs_slice.toml --release` gave @@, and `make views` and
+`make reports` were run on it. The record is in `runs/` (Run 28, the release
+run of 1.0.1); the commits after 30aea52 add only documents and records.
 
-Release 1.0 is the design and flow of commit 0445818, signed off by run 26;
-the commits after it add only documents and records.
+What changed since release 1.0 (0445818, run 26):
 
-Run 26 is the closing run: `make signoff SIGNOFF_ARGS="--record -j 12"`
-from an empty build folder on a clean clone, started at 97c3888. Its ECO
-stage first stopped on the router's DRT-1231 (the recovery could not find
-the instance that the error names, corrected in 8f3f9a3), then its second
-router run left 489 violations (the ECO's hold rounds were turned off in
-697e1c2), and a first sign-off found one setup endpoint at -1.7 ps and five
-pins over the slew limit (two threshold-swap steps added in 8273aa8 and
-0445818). Each time the checkout moved on in the same build folder, and
-make found every stage before the ECO up to date by content. The record is
-in `runs/` (Run 26, the closing run on the frozen outline).
+- The shift constraints hold `scan_en` at 1 on the 12,565 scan flops' SE
+  pins instead of on the port. OpenSTA disables a clock gate's CLK to GCLK
+  arcs once its SE pin is a constant 1 (run 27 shows it on one gated flop),
+  so with the 1.0 shift SDC a stock OpenSTA session, and a top level reading
+  the hand-off SDC, left the registers behind the 86 clock gates untimed in
+  shift (8,985 scan inputs, 526 SRAM inputs). Sign-off's own timing reads a
+  Liberty copy without the clock gate's arc condition and had timed them, so
+  the 1.0 figures stand. In shift, `scan_en` is now an input with the test
+  modes' 2 ns budget and two group periods to the clock gates' SE pins, which
+  the scan shift bench asserts.
+- The ECO times its database in each mode at each corner in a session of its
+  own, as sign-off does; its 18 worst setup and hold figures equal sign-off's
+  on the release's routed database (@@), and its threshold-swap margin is
+  1 ps instead of 15. Its own earlier session had read the SDC before the
+  parasitics and loaded both corners at once (run 27).
+- The hold report reads each mode's SDC as written and fails on the 1.0
+  shift SDC; the scan description and the placement check read the shift
+  SDC as written too.
 
-What the flow does now, in short: port buffers, slew repair at 0.32 ns, hold
-repair at SS and FF (4,309 delay cells, 314 um2) and 180 threshold swaps
-run after global route, so that the detailed router routes them once; the
-router converges to zero violations in seven of its 21 allowed iterations;
-on the routed, extracted block the ECO stage changes no wire. It swaps
-cells to SLVT on paths that fail or come within 15 ps of failing setup and
-on drivers of pins over 0.30 ns (31 cells in run 26), and fills.
+What the flow does, in short: port buffers, slew repair at 0.32 ns, hold
+repair at SS and FF (4,309 delay cells, 314 um2) and 180 threshold swaps run
+after global route, so that the detailed router routes them once; the router
+converges to zero violations in seven of its 21 allowed iterations; on the
+routed, extracted block the ECO changes no wire: it swaps cells to SLVT on
+paths within 1 ps of failing setup and on drivers of pins over 0.30 ns (@@
+cells in run 28), and fills.
 
 Open items: none of the sign-off command's. The pending list holds only the
 deviation below.
@@ -58,14 +68,6 @@ requirements state. Three designs were tried (design review, case 16); the
 third reached 16 cycles but failed setup after the tree and the bench's tag
 check, so the frozen RTL stays and the deviation is for the customer to
 accept.
-
-Known weakness: OpenSTA passes no clock edge through a clock gate whose SE
-pin is held at 1, so with the shift SDC's case value on the `scan_en` port,
-the registers behind the 86 clock gates are not timed in shift (8,985 of
-12,565 scan inputs and 526 of 1,162 SRAM inputs on run 26's placed block).
-Sign-off's shift timing reads that SDC as written. The project's hold
-report (`make reports`) moves the value to the scan flops' SE pins and times
-those paths; the shift SDC itself was not changed in this run.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -126,16 +128,16 @@ writes no check of its own where `signoff` has one.
 | `make ci` | The test command: lint, the model's tests, the vector check, `signoff` lock, design, bench, coverage and mutants, the flow through detailed placement with the chains stitched, the placement check in func, shift and capture (no unconstrained endpoint or port, no constraint that matches nothing, fixed macros inside the core, every supply pin connected, a connected power grid), the floorplan check (outline, utilization, keep-outs, channels, pin sides, macro orientation, routing layers, scan flops, the sixteen chains and the group counts), both checks on planted faults, and `signoff run --early` on the placed database |
 | `make model` | The ordering-window model check (outside CI, about three minutes) |
 | `make vectors` | Regenerates the testbench vectors from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes. `cts` builds the trees, balances the core-clock groups, repairs setup and repairs hold with delay cells (`flow/hold_fix.tcl`); `route` is global routing, then port buffers, slew repair at 0.32 ns, hold repair on global-route parasitics at SS and FF and threshold swaps on failing setup paths (`flow/grt_post.tcl`), then the detailed router on twelve threads (at most 21 iterations); `eco` times the routed block on its extracted wires, swaps cells on failing setup paths to a lower threshold, repairs the hold that remains with the unchanged cells locked, routes the changed nets again and fills; its database is the one that `final` reads |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes. `cts` builds the trees, balances the core-clock groups, repairs setup and repairs hold with delay cells (`flow/hold_fix.tcl`); `route` is global routing, then port buffers, slew repair at 0.32 ns, hold repair on global-route parasitics at SS and FF and threshold swaps on failing setup paths (`flow/grt_post.tcl`), then the detailed router on twelve threads (at most 21 iterations); `eco` times the routed block on its extracted wires in each mode at each corner as sign-off does (`flow/eco_timing.tcl`, nine sessions side by side), swaps cells on setup paths under a 1 ps margin and drivers of pins over 0.30 ns to SLVT (no wire changes) round by round, writes its last timing to `5_3_eco_timing.txt` and fills; its hold rounds, which would route changed nets again, are off; its database is the one that `final` reads |
 | `make place-report` | Placed timing, cell mix, global route and the demand across the result-store channel mouth |
 | `make tree-report` | Failing setup and hold endpoints by kind (SRAM pin, flop, scan input, clock gate) on the clock tree as built, before any repair |
 | `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share. In run 26 the sign-off command took 1,076 s with `SIGNOFF_ARGS="--record -j 12"` on twelve cores, after the ECO, final and GDS stages (314 s) |
 | `make views`, `make views-test` | The hand-off views of the final database in `build/flow/views`: GDS, LEF abstract, func Liberty models at SS, TT and FF, netlists with and without physical cells, SPEF and the SDC of each mode, each read back in OpenROAD (floorplan document, Hand-off views). The test expects the read-back to reject three planted faults. About 15 minutes with `-j3` on a built checkpoint |
-| `make reports` | Hold per mode (func, shift, capture) and corner by endpoint class, and the scan chain description (`make scan-description`, the file that the scan shift simulation reads) |
+| `make reports` | Hold per mode (func, shift, capture) and corner by endpoint class, each mode's SDC read as written; the same report with the release 1.0 shift SDC (`tests/cases/shift_1_0.sdc`), which must fail on the scan and SRAM inputs that it leaves untimed (`make reports-hold-sdc-test`); static IR per mode with drop maps; and the scan chain description (`make scan-description`, the file that the scan shift simulation reads) |
 | `make ir`, `make targets` | The project's own static IR check per mode at 1.25 times the peak, and routed utilization with the SLVT share; `-test` targets show each failing on planted faults |
 | `make pin-table` | The generated pin table of the integration notes, from the placed or final database |
 | `make drc-map DRC_ITER=N` | Where the detailed router's markers lie after iteration N: counts by layer, type, 20 um square and distance to the macros, with a picture |
-| `make scan-shift`, `make reset-x` | The project's own scan shift simulation on the routed netlist and four-state reset simulation, each with a test on a planted fault (`-test` targets) |
+| `make scan-shift`, `make reset-x` | The project's own scan shift simulation on the routed netlist (it also asserts that `scan_en` holds a whole group period before any group clock edge, which the shift SDC's two-period paths from `scan_en` rest on) and four-state reset simulation, each with a test on planted faults (`-test` targets) |
 
 ## Continuous integration
 
