@@ -513,25 +513,27 @@ The two func power figures differ by what they count, not by the activity:
    * - Part (func, peak window, run 28)
      - Sign-off
      - Own check
-   * - Standard cells (clock, sequential and combinational)
-     - @@ mW
-     - @@ mW
+   * - Standard cells (sign-off: clock 8.28, sequential 8.22, combinational
+       7.12 mW)
+     - 23.62 mW
+     - 24.30 mW
    * - SRAM macros, from their Liberty views
-     - @@ mW
+     - 34.19 mW
      - not counted
-   * - SRAM macros, the stated powers (1.2, 2.0 and 0.8 mW a macro)
+   * - SRAM macros, the stated powers (1.2 mW for each tile bank, 2.0 for
+       each result-store macro, 0.8 for the density buffer)
      - 14.40 mW
      - 14.40 mW
    * - Total at the peak
-     - @@ mW
-     - @@ mW
-   * - Analysed
-     - @@ mW (at the peak)
-     - @@ mW (1.25 times the peak)
+     - 72.21 mW
+     - 38.70 mW
+   * - Analysed for IR drop
+     - 72.21 mW (the peak)
+     - 48.38 mW (1.25 times the peak)
 
 Sign-off adds the stated SRAM powers to the macros' own Liberty power, so its
 total counts each macro twice; the own check puts the stated power in place of
-the Liberty one. The standard-cell figures differ by @@ mW. The two set their activity by
+the Liberty one. The standard-cell figures differ by 0.68 mW. The two set their activity by
 different routes (the own check gives each register bit its toggle rate from
 the workload and analyses the clock multiplexers as buffers, so that the clock
 keeps its full rate, ``checks/ir_power.tcl``), and the difference was not

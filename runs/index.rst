@@ -278,3 +278,13 @@ mode, unless the record says otherwise.
      - no router run
      -
      - shift SDC holds ``scan_en`` on the scan flops' SE pins; the ECO times each mode and corner as sign-off does, margin 1 ps (:doc:`r27_shift_sdc_and_eco_timer`)
+   * - 28
+     - 30aea52 (release 1.0.1)
+     - whole sign-off from an empty build folder on a clean clone, uninterrupted
+     - +3.35 (sign-off and ECO alike)
+     - 0
+     - +0.50 (FF)
+     - 0
+     - 0 router violations; none beyond a stock block's on 69 windows; LVS clean
+     - 9,240 (sign-off's figure)
+     - SIGNOFF PASS, release run PASS (record 24 of 24); shift times every register behind the clock gates (:doc:`r28_release_1_0_1`)

@@ -238,6 +238,11 @@ What went unchecked
   sign-off command (8,985 of 12,565 scan inputs, counted on the placed
   block). The project's hold report moves the value to the scan flops' SE
   pins and times them; the SDC itself was not changed.
+  (Correction, run 27: the count came from the project's own OpenSTA
+  sessions with the kit's Liberty. Sign-off's timing reads a copy of the
+  sequential Liberty without the clock gate's arc condition and did time
+  those registers in this run; the hole was in the SDC as a top level
+  reads it. Release 1.0.1 corrects the SDC.)
 - The band above the density buffer (x 60 to 120, y 40 to 60 um) keeps its
   67 to 75% cell utilization; the router still starts at 17,563 markers.
 
