@@ -620,7 +620,12 @@ The check fails on any of these:
 * a flop of the netlist that is in no chain, a flop of the description that
   is not in the netlist, or a flop that is another cell in the netlist;
 * a cell without a model, or a build or simulation that does not finish;
-* any compared output bit that differs from the expected bit or is unknown.
+* any compared output bit that differs from the expected bit or is unknown;
+* ``scan_en`` changing less than one group period (5 ns) before a rising
+  edge of any group clock. The shift constraints give the paths from
+  ``scan_en`` to the clock gates two group periods for setup, and this
+  assertion is what they rest on. The bench sets ``scan_en`` once, 5 ns
+  before the first edge, so it covers the bench's own protocol only.
 
 The models have zero delay. Where a flop's clock passes through more cells than
 the path from the flop before it in the chain, simulation can let a bit
@@ -632,7 +637,8 @@ netlist by tying the scan input of its middle flop low, and gives chain 12
 (``tests/cases/scan_chain_cut.py``). The test passes only when chains 6 and 12
 fail and the other fourteen pass. It also requires the check to reject a
 description without chain 9 and one in which the parity of chain 3 does not
-parse. The copies and all outputs are kept in
+parse, and a shift in which ``scan_en`` is set 1 ns before the first edge
+(``--scan-en-late 1``). The copies and all outputs are kept in
 ``$(CHECKS_WORK)/scan-shift-test``.
 
 Four-state reset simulation
