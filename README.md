@@ -175,4 +175,6 @@ their own are taken from run 25's logs.
 On the whole machine the critical path is the flow to detailed placement
 (422 s in run 25) followed by `signoff run --early` and the func placement
 check. The landing of 97c3888 ran `.ci/run` on a clean clone in 829 s (13.8
-minutes), inside the 20 minutes aimed at.
+minutes), inside the 20 minutes aimed at. On clean clones with an empty home
+folder, 30aea52 passed in 765 s (beside the first minutes of run 28) and
+36c3253 in 798 s.
