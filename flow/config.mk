@@ -92,9 +92,17 @@ export FLOW_SDC = $(project_dir)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 15
 # the hold repair after the tree (flow/hold_fix.tcl), in ps: the hold slack
 # that it aims at on placement parasitics, over the SDC's 8 ps of hold
-# uncertainty (at 15 ps it took 9,653 endpoints and 10,103 cells in its first
-# round, run 14's first start), and the setup slack that it leaves for routing
-export CTS_HOLD_MARGIN = 5
+# uncertainty, and the setup slack that it leaves for routing. The margin is
+# the global route's: at 5 ps, 2,620 scan inputs were left between 5 and
+# 10 ps after the tree (run 28's 4_cts.odb) and took a second cell each at
+# global route, where the scan inputs' slack moved by a median of +0.4 ps
+# from placement to global route.
+export CTS_HOLD_MARGIN = 10
+# Rounds of that repair. After four rounds 756 endpoints were still under the
+# margin, and the fourth round had put in 749 cells (trial on run 28's
+# placement); each round here takes under a minute, where each round at
+# global route routes the changed nets again.
+export CTS_HOLD_ROUNDS = 6
 export CTS_SETUP_RESERVE = 20
 export SETUP_SLACK_MARGIN = 0
 

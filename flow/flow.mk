@@ -47,13 +47,13 @@ floorplan: synth
 	$(call flow_stage,floorplan,$(addprefix $(flow_project)/flow/,rc.tcl macros.tcl scan.tcl tapcell.tcl pdn.tcl),floorplan,synth,do-floorplan,2_floorplan.odb)
 
 global-place: floorplan
-	$(call flow_stage,global-place,$(flow_project)/flow/pins.tcl $(flow_project)/flow/connect.tcl $(flow_project)/flow/scan_chains.tcl,placement,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
+	$(call flow_stage,global-place,$(flow_project)/flow/pins.tcl $(flow_project)/flow/connect.tcl $(flow_project)/flow/scan_chains.tcl $(flow_project)/flow/scan_common.tcl,placement,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
 
 place: global-place
 	$(call flow_stage,place,,placement,global-place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb)
 
 cts: place
-	$(call flow_stage,cts,$(addprefix $(flow_project)/flow/,cts_pre.tcl cts_post.tcl cts_balance.tcl hold_fix.tcl),clock,place,do-cts,4_cts.odb)
+	$(call flow_stage,cts,$(addprefix $(flow_project)/flow/,cts_pre.tcl cts_post.tcl cts_balance.tcl hold_fix.tcl scan_order.tcl scan_common.tcl),clock,place,do-cts,4_cts.odb)
 
 # Global route with the repairs before detailed routing, and the detailed
 # router; fill and the ECO follow in the eco stage. The router is the
@@ -182,3 +182,42 @@ tree-report:
 eco: route
 	$(call flow_stage,eco,$(addprefix $(flow_project)/flow/,eco.tcl eco_extract.tcl eco_timing.tcl hold_fix.tcl repair.tcl final_rc.tcl grt_pre.tcl) $(wildcard $(flow_project)/constraints/*),eco,route,run RUN_SCRIPT=$(flow_project)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco,5_route.odb,NUM_CORES=12 ECO_DB_IN=$(flow_results)/5_2_route.odb ECO_DB_OUT=$(flow_results)/5_route.odb)
 	@cp $(flow_results)/5_1_grt.sdc $(flow_results)/5_route.sdc
+
+# The causes of hold repair (flow/hold_causes.tcl and .py): every hold check
+# of the flow's SDC at FF, one session a database, on the tree before the
+# hold repair (at SS too, for the setup and the clock arrivals at SS), after
+# it, at global route before and after its repair, and on the final database
+# with its extracted parasitics. CAUSES_RESULTS names the build whose
+# databases are read.
+CAUSES_RESULTS ?= $(flow_results)
+CAUSES_WORK ?= $(FLOW_WORK)/causes
+causes_sessions = tree-ff:4_1_cts_tree:placement tree-ss:4_1_cts_tree:placement cts-ff:4_cts:placement \
+  grtplain-ff:5_1_grt_plain:grt grt-ff:5_1_grt:grt final-ff:6_final:$(CAUSES_RESULTS)/6_final.spef
+causes_files = $(foreach s,$(causes_sessions),$(CAUSES_WORK)/$(word 1,$(subst :, ,$(s))).txt)
+
+.PHONY: hold-causes hold-causes-test
+$(causes_files): $(CAUSES_WORK)/%.txt:
+	@mkdir -p $(CAUSES_WORK)
+	$(eval cause := $(filter $*:%,$(causes_sessions)))
+	$(flow_make) run RUN_SCRIPT=$(flow_project)/flow/hold_causes.tcl RUN_LOG_NAME_STEM=causes_$* NUM_CORES=1 \
+	  CAUSE_CORNER=$(lastword $(subst -, ,$*)) CAUSE_DB=$(CAUSES_RESULTS)/$(word 2,$(subst :, ,$(cause))).odb \
+	  CAUSE_PARASITICS=$(word 3,$(subst :, ,$(cause))) CAUSE_NEAR=1e6 CAUSE_SDC=constraints/flow.sdc \
+	  CAUSE_OUT=$@.part > $(CAUSES_WORK)/$*.log 2>&1
+	@mv $@.part $@
+
+hold-causes: $(causes_files)
+	cd $(CAUSES_WORK) && { \
+	  $(PYTHON) $(flow_project)/flow/hold_causes.py counts tree-ff.txt cts-ff.txt grtplain-ff.txt grt-ff.txt final-ff.txt && \
+	  $(PYTHON) $(flow_project)/flow/hold_causes.py classes tree-ff.txt tree-ss.txt && \
+	  $(PYTHON) $(flow_project)/flow/hold_causes.py margin cts-ff.txt grtplain-ff.txt && \
+	  $(PYTHON) $(flow_project)/flow/hold_causes.py margin grt-ff.txt final-ff.txt; } > hold_causes.txt
+	@echo "hold-causes: $(CAUSES_WORK)/hold_causes.txt"
+
+# the figures must refuse a file cut short or a line that they cannot read
+hold-causes-test:
+	@mkdir -p $(CAUSES_WORK)
+	! $(PYTHON) $(flow_project)/flow/hold_causes.py counts $(flow_project)/tests/cases/hold_causes_unparsed.txt \
+	  > $(CAUSES_WORK)/unparsed.log 2>&1
+	@grep -q "hold_causes: .*unparsed line" $(CAUSES_WORK)/unparsed.log || \
+	  { echo "hold-causes-test: the unreadable line was not refused"; cat $(CAUSES_WORK)/unparsed.log; exit 1; }
+	@echo "hold-causes-test: the unreadable line was refused"

@@ -110,29 +110,27 @@ proc hold_fix_location {name} {
   return [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
 }
 
-# the cells for one endpoint: the smallest one that covers the need at the
-# fast corner, after as many of the largest as the need takes; each cell
-# only while the setup room lasts
+# The cells for one endpoint: the cell of least area that covers the need at
+# the fast corner within the setup room, after as many cells of the most
+# delay as the need takes; each cell only while the setup room lasts. Menu
+# entries are {cell fast slow area}. HB1xp67 (0.058 um2, 38.4 ps) has less
+# area than BUFx2 (0.073 um2, 20.7 ps), which the earlier pick by delay alone
+# put in for every need under 21 ps; the buffers now serve only where the
+# setup room is short.
 proc hold_fix_choice {need room menu} {
   set chosen {}
-  set largest [lindex $menu end]
   while {$need > 0} {
     set pick ""
     foreach entry $menu {
-      lassign $entry cell fast slow
-      if {$fast >= $need} {
+      lassign $entry cell fast slow area
+      if {$fast >= $need && $slow <= $room && ($pick eq "" || $area < [lindex $pick 3])} {
         set pick $entry
-        break
       }
     }
     if {$pick eq ""} {
-      set pick $largest
-    }
-    # the largest cell that the room allows, if the pick does not fit
-    if {[lindex $pick 2] > $room} {
-      set pick ""
+      # no one cell covers the need: the one of most delay that the room allows
       foreach entry $menu {
-        if {[lindex $entry 2] <= $room} {
+        if {[lindex $entry 2] <= $room && ($pick eq "" || [lindex $entry 1] > [lindex $pick 1])} {
           set pick $entry
         }
       }
@@ -182,13 +180,16 @@ proc hold_fix_tally {counts} {
 
 proc hold_fix_run {rounds margin reserve menu parasitics {prefix hold_fix}} {
   global hold_fix_pin
+  set sized {}
   foreach entry $menu {
     set cell [lindex $entry 0]
     if {[llength [get_lib_cells $cell]] == 0} {
       error "hold_fix: no cell $cell"
     }
     unset_dont_use [get_lib_cells $cell]
+    lappend sized [list {*}[lrange $entry 0 2] [get_property [lindex [get_lib_cells */$cell] 0] area]]
   }
+  set menu $sized
   # the slow corner's hold need counts at the ratio of the menu's delays
   set ratio [expr {[lindex $menu end 2] / [lindex $menu end 1]}]
   set serial 0
