@@ -195,7 +195,7 @@ causes_sessions = tree-ff:4_1_cts_tree:placement tree-ss:4_1_cts_tree:placement 
   grtplain-ff:5_1_grt_plain:grt grt-ff:5_1_grt:grt final-ff:6_final:$(CAUSES_RESULTS)/6_final.spef
 causes_files = $(foreach s,$(causes_sessions),$(CAUSES_WORK)/$(word 1,$(subst :, ,$(s))).txt)
 
-.PHONY: hold-causes hold-causes-test
+.PHONY: hold-causes hold-causes-test util-map
 $(causes_files): $(CAUSES_WORK)/%.txt:
 	@mkdir -p $(CAUSES_WORK)
 	$(eval cause := $(filter $*:%,$(causes_sessions)))
@@ -221,3 +221,10 @@ hold-causes-test:
 	@grep -q "hold_causes: .*unparsed line" $(CAUSES_WORK)/unparsed.log || \
 	  { echo "hold-causes-test: the unreadable line was not refused"; cat $(CAUSES_WORK)/unparsed.log; exit 1; }
 	@echo "hold-causes-test: the unreadable line was refused"
+
+# local cell utilization in 20 um squares (flow/util_map.py), on the global
+# route's database unless UTIL_DB names another
+UTIL_DB ?= $(flow_results)/5_1_grt.odb
+util-map:
+	@mkdir -p $(flow_project)/build/util
+	openroad -python -exit -no_splash $(flow_project)/flow/util_map.py $(UTIL_DB) $(flow_project)/build/util/$(notdir $(basename $(UTIL_DB)))

@@ -288,3 +288,23 @@ mode, unless the record says otherwise.
      - 0 router violations; none beyond a stock block's on 69 windows; LVS clean
      - 9,240 (sign-off's figure)
      - SIGNOFF PASS, release run PASS (record 24 of 24); shift times every register behind the clock gates (:doc:`r28_release_1_0_1`)
+   * - 29
+     - a944503 (tools) on run 28's databases
+     - no build; timing of run 28's tree, global route and final databases
+     -
+     -
+     - +0.0 (final, flow SDC, FF)
+     -
+     -
+     - 9,240 (run 28)
+     - hold cells of 1.0.1 are 13,865 (tree 9,556, global route 4,309); causes by class: chain order across leaf nets, SRAM clocks 17 to 75 ps after their registers, one margin at 5 ps and the next at 10 (:doc:`r29_hold_causes`)
+   * - 30
+     - a944503 (trials before it)
+     - global route (trial 3)
+     - -9.3 (global route, after swaps, 5 endpoints)
+     - 0.01
+     - 0 (global route, FF)
+     - 0
+     -
+     -
+     - chains ordered by the tree, SRAM taps per macro, margin 10 at the tree: 5,568 + 389 hold cells; scan wire +28 mm, setup worse at global route (:doc:`r30_hold_fix_trials`)
