@@ -11,12 +11,16 @@ are on the south edge. What the ports carry and the order of events at them are
 given in the Graciosa-VRS interface document. This document gives what the top
 level must provide around the block.
 
-The block is signed off as release 1.0.1 (commit 30aea52). Its release run
-(run 28) built it from an empty build folder on a clean clone, without moving
+The block is signed off as release 1.1 (commit a944503). Its release run
+(run 31) built it from an empty build folder on a clean clone, without moving
 the checkout, and gave SIGNOFF PASS for vrs_slice in func, shift and capture
 at SS, TT and FF; the project's own checks passed on the same database.
-Release 1.0 (0445818, run 26) had the same layout; 1.0.1 corrects its shift
-constraints (Modes and test controls) and the ECO's timing. The one deviation
+Release 1.1 has the outline, pins, grid, RTL and constraints of release 1.0.1
+(30aea52, run 28), with the scan chains ordered again after the clock tree
+(Scan), each SRAM's clock tap chosen from its own timing, and 5,957 hold
+delay cells in place of 13,865. Release 1.0 (0445818, run 26) had 1.0.1's
+layout; 1.0.1 corrected its shift constraints (Modes and test controls) and
+the ECO's timing. The one deviation
 from the requirements is listed under Deviations.
 
 Pins
@@ -333,11 +337,18 @@ parity, which counts any inverter on the chain as well. Outside test mode each
 ``scan_out`` is held low by a gate with ``test_mode``.
 
 The flow stitches the chains after global placement, each chain a band of its
-group's flops in snake order over the die. The order, and with it the exact
-cut between the chains of a group, follows the placement. The chains below are
-those of the placed database of commit 34bc642, 12,565 flops in all. The
-description handed to the top level is traced from the final database (see
-Scan chain description).
+group's flops in snake order over the die. Since release 1.1 it orders them
+again after the clock tree is built. Each group's flops go leaf net by leaf
+net of the tree, with the leaves under one clock gate together, and those
+blocks in falling order of clock arrival. The groups, the four chains of
+equal length in each, and the AXI domain's place at the end of group 0 stay
+as they were. In the release run 11,270 of the 12,549 links between flops lie
+on one leaf net, against 3,329 in release 1.0.1 (runs 29 and 30), which took
+the scan inputs' hold delay cells from 6,668 to 160. The order, and with it
+the exact cut between the chains of a group, follows the placement and the
+tree. The counts below are the groups' and the chains' lengths, which the
+order does not change. The description handed to the top level is traced
+from the final database (see Scan chain description).
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +387,7 @@ Scan chain description).
 The scan shift simulation (Graciosa-VRS verification, Scan shift simulation)
 shifts a pseudo-random pattern through all 16 chains of the routed netlist,
 with the chains, parities and control values read from the description below.
-It passed on run 28's routed netlist (931 shift cycles). The project
+It passed on run 31's routed netlist (931 shift cycles). The project
 generates no test patterns.
 
 Scan chain description
@@ -481,26 +492,26 @@ the chip's budget leaves after the block's 3%.
      - Power
    * - Sign-off, workload's peak window
      - 2.4%
-     - 1.16%
-     - 1.30%
-     - 72.2 mW
+     - 1.15%
+     - 1.29%
+     - 71.5 mW
    * - Own check, func at 1.25 times the peak window
      - 3%
-     - 1.10%
-     - 1.19%
-     - 48.4 mW
+     - 1.08%
+     - 1.15%
+     - 47.5 mW
    * - Own check, shift at 1.25 times the peak
      - 3%
-     - 0.42%
-     - 0.37%
-     - 19.1 mW
+     - 0.43%
+     - 0.38%
+     - 18.5 mW
    * - Own check, capture at 1.25 times the peak
      - 3%
-     - 0.42%
+     - 0.43%
      - 0.38%
-     - 19.5 mW
+     - 18.8 mW
 
-All figures are from run 28's final database. The own check takes the
+All figures are from run 31's final database (release 1.1). The own check takes the
 workload's activity from the testbench over the peak window (2379.3 to 2605.6
 ns) in func and random patterns in shift and capture, with the SRAMs disabled
 there. All of these figures are estimates (see Estimates).
@@ -510,30 +521,30 @@ The two func power figures differ by what they count, not by the activity:
 .. list-table::
    :header-rows: 1
 
-   * - Part (func, peak window, run 28)
+   * - Part (func, peak window, run 31; release 1.0.1, run 28, in brackets)
      - Sign-off
      - Own check
-   * - Standard cells (sign-off: clock 8.28, sequential 8.22, combinational
-       7.12 mW)
-     - 23.62 mW
-     - 24.30 mW
+   * - Standard cells (sign-off: clock 8.29, sequential 8.21, combinational
+       6.36 mW; 1.0.1: 8.28, 8.22, 7.12)
+     - 22.86 mW (23.62)
+     - 23.60 mW (24.30)
    * - SRAM macros, from their Liberty views
-     - 34.19 mW
+     - 34.20 mW (34.19)
      - not counted
    * - SRAM macros, the stated powers (1.2 mW for each tile bank, 2.0 for
        each result-store macro, 0.8 for the density buffer)
      - 14.40 mW
      - 14.40 mW
    * - Total at the peak
-     - 72.21 mW
-     - 38.70 mW
+     - 71.46 mW (72.21)
+     - 38.00 mW (38.70)
    * - Analysed for IR drop
-     - 72.21 mW (the peak)
-     - 48.38 mW (1.25 times the peak)
+     - 71.46 mW (the peak)
+     - 47.50 mW (1.25 times the peak)
 
 Sign-off adds the stated SRAM powers to the macros' own Liberty power, so its
 total counts each macro twice; the own check puts the stated power in place of
-the Liberty one. The standard-cell figures differ by 0.68 mW. The two set their activity by
+the Liberty one. The standard-cell figures differ by 0.74 mW (0.68 mW in run 28). The two set their activity by
 different routes (the own check gives each register bit its toggle rate from
 the workload and analyses the clock multiplexers as buffers, so that the clock
 keeps its full rate, ``checks/ir_power.tcl``), and the difference was not
@@ -699,3 +710,100 @@ the report of its run.
      - The sign-off run's report
      - ``make signoff``
      - Yes, with the stated SRAM powers
+
+Hold by mode and corner
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make reports`` on run 31's final database and SPEF (release 1.1), each mode's
+SDC read as written, each mode and corner in a session of its own. Slack in
+ps; near means 0 to 5 ps. Every endpoint without a hold check has a reason
+(held constant by the mode, or a first synchronizer stage whose hold the SDC
+cuts). SRAM figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst
+     - Failing
+     - Near
+     - Timed
+     - SRAM
+     - Scan input
+     - Register
+     - Worst endpoint
+   * - func
+     - SS
+     - 12.94
+     - 0
+     - 0
+     - 26,718
+     - 80.0
+     - 18.0
+     - 12.9
+     - ``u_back.u_window.g_entry[14].cov_q[19]`` D
+   * - func
+     - TT
+     - 8.13
+     - 0
+     - 0
+     - 26,718
+     - 35.1
+     - 12.1
+     - 8.1
+     - the same
+   * - func
+     - FF
+     - 0.83
+     - 0
+     - 9
+     - 26,718
+     - 0.8
+     - 7.4
+     - 1.3
+     - tile bank 0 ``wd_in[37]``
+   * - shift
+     - SS
+     - 20.14
+     - 0
+     - 0
+     - 26,822
+     - 93.3
+     - 20.1
+     - 26.6
+     - ``u_back.u_window.g_entry[40].row_q[9]`` SI
+   * - shift
+     - TT
+     - 11.28
+     - 0
+     - 0
+     - 26,822
+     - 37.5
+     - 14.3
+     - 11.3
+     - ``u_back.u_window.g_entry[6].cov_q[9]`` D
+   * - shift
+     - FF
+     - 1.28
+     - 0
+     - 4
+     - 26,822
+     - 2.4
+     - 7.4
+     - 1.3
+     - the same
+   * - capture
+     - SS, TT, FF
+     - 20.14, 11.28, 1.28
+     - 0
+     - 0, 0, 4
+     - 26,736
+     - as in shift
+     - as in shift
+     - as in shift
+     - as in shift
+
+The hold delay cells behind these figures: 5,568 put in after the clock tree
+and 389 after global route, 5,957 in all (register inputs 1,999, scan inputs
+160, SRAM inputs 3,798), against 13,865 in release 1.0.1 (runs 29 and 31).

@@ -308,3 +308,13 @@ mode, unless the record says otherwise.
      -
      -
      - chains ordered by the tree, SRAM taps per macro, margin 10 at the tree: 5,568 + 389 hold cells; scan wire +28 mm, setup worse at global route (:doc:`r30_hold_fix_trials`)
+   * - 31
+     - a944503 (release 1.1)
+     - whole sign-off from an empty build folder on a clean clone, uninterrupted
+     - +5.51 (sign-off and ECO alike)
+     - 0
+     - +0.83 (FF)
+     - 0
+     - 0 router violations after five iterations; LVS clean
+     - 8,615 (sign-off's figure)
+     - SIGNOFF PASS, release run PASS (record 24 of 24); hold cells 5,957 (global route 389), standard-cell power 22.86 mW (:doc:`r31_release_1_1`)

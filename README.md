@@ -9,58 +9,75 @@ into an eight-bank tile memory in API order for overlapping pixels. At bin end
 the tile memory streams out to the resolve unit. The block is one flat level in
 ASAP7 at 1.1 GHz, with eleven SRAM macros, on a die of 223.56 x 149.04 um.
 
-![The released block: the eleven macros by function, standard cells in 2 um tiles coloured by unit](runs/r26_layout_units.png)
+![The released block: the eleven macros by function, standard cells in 2 um tiles coloured by unit](runs/r31_layout_units.png)
 
 The picture is the released block, drawn from its final DEF by `make
-layout-picture`: run 28's picture is byte-identical to run 26's, which is the
-file shown.
+layout-picture` in run 31.
 
 ## Status
 
-Release 1.0.1 is signed off: the design and flow of commit 30aea52, built
-and judged by run 28. Run 28 is one uninterrupted `make signoff
-SIGNOFF_ARGS="--record -j 12"` on a clean clone of 30aea52 with an empty
-build folder under `/var/cache`, through to the verdict without moving the
-checkout: SIGNOFF PASS for vrs_slice in func, shift and capture at SS, TT and
-FF (28 checks pass, 6 not applicable: frozen, antenna, rebuilt, levels,
-faults, record), and the project's own checks pass on the same routed
-database: scan shift on all sixteen chains, the four-state
-reset simulation on the RTL and the routed netlist, static IR per mode at 1.25
-times the peak, and routed utilization with the SLVT share. On the same build
-`signoff run signoff/vrs_slice.toml --release` gave SIGNOFF PASS (29 checks,
-the 24 recorded figures compared with `runs/signoff.csv`), and `make views` and
-`make reports` were run on it. The record is in `runs/` (Run 28, the release
-run of 1.0.1); the commits after 30aea52 add only documents and records.
+Release 1.1 is signed off: the design and flow of commit a944503, built and
+judged by run 31. Run 31 is one uninterrupted `make signoff
+SIGNOFF_ARGS="--record -j 12"` on a clean clone of a944503 with an empty
+build folder under `/var/cache`, from 11:51 to 14:03 UTC on 2026-12-23,
+through to the verdict without moving the checkout: SIGNOFF PASS for
+vrs_slice in func, shift and capture at SS, TT and FF (28 checks pass, 6 not
+applicable: frozen, antenna, rebuilt, levels, faults, record), and the
+project's own checks pass on the same routed database: scan shift on all
+sixteen chains, the four-state reset simulation on the RTL and the routed
+netlist, static IR per mode at 1.25 times the peak, and routed utilization
+with the SLVT share. On the same build `signoff run signoff/vrs_slice.toml
+--release`, `make views` and `make reports` were run (run 31's record gives
+their results). The commits after a944503 add only documents, records and
+two report targets (`make hold-causes`, `make util-map`) that no stage reads.
 
-What changed since release 1.0 (0445818, run 26):
+Release 1.0.1 stays buildable from commit 30aea52 (run 28), and release 1.0
+from 0445818 (run 26).
 
-- The shift constraints hold `scan_en` at 1 on the 12,565 scan flops' SE
-  pins instead of on the port. OpenSTA disables a clock gate's CLK to GCLK
-  arcs once its SE pin is a constant 1 (run 27 shows it on one gated flop),
-  so with the 1.0 shift SDC a stock OpenSTA session, and a top level reading
-  the hand-off SDC, left the registers behind the 86 clock gates untimed in
-  shift (8,985 scan inputs, 526 SRAM inputs). Sign-off's own timing reads a
-  Liberty copy without the clock gate's arc condition and had timed them, so
-  the 1.0 figures stand. In shift, `scan_en` is now an input with the test
-  modes' 2 ns budget and two group periods to the clock gates' SE pins, which
-  the scan shift bench asserts.
-- The ECO times its database in each mode at each corner in a session of its
-  own, as sign-off does; its 18 worst setup and hold figures equal sign-off's
-  on the release's routed database (func SS setup +3.35 ps, func FF hold
-  +0.50 ps, shift and capture +328.2 and +0.93 ps), and its threshold-swap
-  margin is 1 ps instead of 15. Its own earlier session had read the SDC before the
-  parasitics and loaded both corners at once (run 27).
-- The hold report reads each mode's SDC as written and fails on the 1.0
-  shift SDC; the scan description and the placement check read the shift
-  SDC as written too.
+What changed since release 1.0.1 (30aea52, run 28): the hold buffering is
+taken back at its causes, with the RTL, the outline and the limits unchanged.
+The 1.0.1 block held 13,865 hold delay cells (9,556 put in after the tree and
+4,309 after global route; 1,024 um2, 11% of the cell area), more than the
+4,309 that its records counted. Run 29 gives the causes by class:
 
-What the flow does, in short: port buffers, slew repair at 0.32 ns, hold
-repair at SS and FF (4,309 delay cells, 314 um2) and 180 threshold swaps run
-after global route, so that the detailed router routes them once; the router
-converges to zero violations in seven of its 21 allowed iterations; on the
-routed, extracted block the ECO changes no wire: it swaps cells to SLVT on
-paths within 1 ps of failing setup and on drivers of pins over 0.30 ns (19
-cells in run 28), and fills.
+- Scan inputs: the chains were stitched in snake order before the tree, and
+  9,220 of the 12,549 links joined flops on different leaf nets, where the
+  skew of the two leaves and the on-chip variation of the unshared clock
+  path took 5,318 links under the 10 ps margin. The chains are now ordered
+  after the tree, leaf by leaf (`flow/scan_order.tcl`). 11,270 links share a
+  leaf, and the scan inputs' cells fell from 6,668 to 160. Groups, chain
+  lengths and the AXI domain's place are as in 1.0.1.
+- SRAM inputs: every macro's clock had been taken one buffer level above the
+  registers' leaf net, and it arrived 17 to 75 ps (FF) after its launching
+  registers', against a 50 ps hold time. Each macro now times its taps and
+  takes the one with most hold that leaves 50 ps of setup at its inputs
+  (`flow/cts_post.tcl`). The result stores and the density buffer moved two
+  levels up, and the tile banks, bound by their write data's setup, stay
+  one level up. SRAM cells: 4,948 to 3,798.
+- Margins: the tree's repair aimed at 5 ps and the global route's at 10 ps,
+  so 2,620 scan inputs took a second cell. Both now aim at 10 ps, the margin
+  that the measured spread from global route to the extracted block
+  supports (run 29), and the tree's repair runs six rounds.
+- Cells: the repair takes the delay cell of least area that covers the need
+  (HB1xp67 in place of BUFx2).
+
+Hold cells fell from 13,865 to 5,957 (tree 5,568, global route 389), cell
+area from 9,239.96 to 8,614.55 um2, and standard-cell power in the peak
+window from 23.62 to 22.86 mW (sign-off's figures). The cost is the
+scan wire. The links are 28 mm longer, global-route wire is 4.9% longer, and
+the launching flops' QN pins drive it: setup at global route read -46.6 ps
+before the threshold swaps (run 28: -35.0), and the ECO swapped 28 cells
+(run 28: 19). Routed setup is +5.51 ps at func SS.
+
+What the flow does, in short: after the tree, the chains are ordered by the
+tree, each SRAM takes its clock tap, setup is repaired and hold is repaired
+with delay cells (5,568 in run 31); port buffers, slew repair at 0.32 ns,
+hold repair at SS and FF (389 cells) and 331 threshold swaps run after global
+route, so that the detailed router routes them once; the router converges to
+zero violations in five of its 21 allowed iterations; on the routed,
+extracted block the ECO changes no wire: it swaps cells to SLVT on paths
+within 1 ps of failing setup and on drivers of pins over 0.30 ns (28 cells in
+run 31), and fills.
 
 Open items: none of the sign-off command's. The pending list holds only the
 deviation below.
@@ -82,24 +99,28 @@ apply.
 |---|---|---|---|
 | Worst setup slack at SS, placed (5% OCV, 27 ps uncertainty, scan flops, chains and clock gates in) | no worse than -45 ps | +30.5 ps (placement parasitics, ideal clocks) | run 18, b30ec4b |
 | Window depth | multiple of 8 from 32 to 64, nearest 50,000 cells | 56 (47,915 synthesized cells) | run 1, 18f46d5 |
-| Outline | 3:2 at 56% routed utilization | die 223.56 x 149.04 um (33,319 um2), fixed at RTL freeze and built | run 28, 30aea52 |
+| Outline | 3:2 at 56% routed utilization | die 223.56 x 149.04 um (33,319 um2), fixed at RTL freeze and built, the same as 1.0.1 | run 31, a944503 |
 | Placed utilization | 50 to 56% (floorplan check) | 51.3% (cells 7,816 um2, macros 9,081 um2, core 32,918 um2) | run 26, 97c3888 |
 | Scan groups | flop counts within 10% of each other | 3,173 / 3,212 / 3,041 / 3,139 scan flops in groups 0 to 3, 5.6% apart (floorplan check on the placed database; group 0 includes the AXI-domain flops) | run 26, 97c3888 |
-| Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 803 flops (floorplan check), described in the final scan chain description | run 26 |
+| Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 803 flops (floorplan check), ordered by the clock tree since 1.1, described in the final scan chain description | run 31, a944503 |
 | `drain_cycles` | at most 272 | 265 | bench, cc007ba |
 | `quad_cycles` | at most 528 | 512 | bench, cc007ba |
 | Pick rate of overlapping quads | one coarse quad per cycle in each direction | 16 overlapping 1x1 quads picked in 31 cycles (`overlap_chain_cycles`); a deviation, open after three designs | bench, cc007ba; run 25 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS for vrs_slice: 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), in one uninterrupted run from an empty build folder | `make signoff`, run 28, 30aea52 |
-| Checks of the sign-off command | pass | lock, placement, size, structure, grid, design, equiv, bench (20 of 20), coverage (100% of lines and branches), mutants (100%), gatesim (24 of 24), electrical, parasitics, corners, slack (54 of 54), crossings, lvs (traced; the kit has no deck), macros, power, drc (0 violations beyond the 16 rules that stock blocks break, on 69 of 345 windows), ir, routing (0 router violations), rtl, exceptions, clocks, constrained, sdc, goals | `make signoff`, run 28, 30aea52 |
-| Setup and hold, routed, extracted | met at SS, TT and FF in func, shift and capture | met in every mode and corner: worst setup +3.35 ps (func SS; shift and capture +328.2 ps), worst hold +0.50 ps (func FF; shift and capture +0.93 ps); 80,291 endpoints timed, every register behind the clock gates in shift | `make signoff`, run 28, 30aea52 |
-| Static IR drop, functional peak | 2.4% per rail in the workload's peak window (the specification's 3% at 1.25 times that peak) | 1.16% on VDD, 1.30% on VSS (9.08 mV) at sign-off, 72.2 mW in the peak window 2379.3 to 2605.6 ns (it counts the SRAMs' Liberty power and their stated powers, integration notes, Power); own check at 1.25 times the mode's peak: func 1.10% / 1.19% at 48.4 mW, shift 0.42% / 0.37%, capture 0.42% / 0.38% (SRAM powers as stated, typical-only models: estimates) | `make signoff`, run 28, 30aea52 |
-| Slew, port buffers | 0.32 ns at SS; a buffer at every port | electrical check passes (19 of 19 items; worst 0.297 ns) after 20 port buffers, slew repair at global route and 2 SLVT drivers in the ECO | `make signoff`, run 28, 30aea52 |
-| Routed utilization and SLVT share | 56% of the core; at most 35% SLVT cells | 55.94% (standard cells 9,332 um2 with taps, the 4,309 hold cells included); SLVT 11.04% (6,716 of 60,807 cells) | `make targets`, run 28, 30aea52 |
-| Scan shift and reset | every chain shifts; no control output unknown after reset | 16 chains, 931 shift cycles on the routed netlist; 24 control outputs known after reset on the RTL and on the routed netlist | `make scan-shift`, `make reset-x`, run 28, 30aea52 |
-| Hold at global route | repaired before the detailed router | 1,077 endpoints failing at FF (-23.9 ps) before repair, none after four rounds with 4,309 cells (register 310, scan input 2,714, SRAM input 1,285; 314 um2), 57 of them still under the 10 ps margin | run 26, 97c3888; run 28's global route log is the same |
-| Global route | no overflow | 0 (566,410 um) | run 28, 30aea52 |
-| Detailed route | no violation | 0 router violations after seven iterations (17,563, 2,045, 1,097, 13, 3, 3, 0, as in run 26; 5,358 s on twelve threads, 31.8 GB at its peak); the ECO changes no wire | run 28, 30aea52 |
-| ECO timing against sign-off | worst setup and hold of each mode and corner within 1 ps of sign-off's | all 18 figures equal to 0.001 ps (`5_3_eco_timing.txt` against sign-off's figures) | run 28, 30aea52 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS for vrs_slice: 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), in one uninterrupted run from an empty build folder | `make signoff`, run 31, a944503 |
+| Checks of the sign-off command | pass | lock, placement, size, structure, grid, design, equiv, bench (20 of 20), coverage (100% of lines and branches), mutants (100%), gatesim (24 of 24), electrical, parasitics, corners, slack, crossings, lvs (traced; the kit has no deck), macros, power, drc (0 violations beyond the rules that stock blocks break, on the sampled windows), ir, routing (0 router violations), rtl, exceptions, clocks, constrained, sdc, goals | `make signoff`, run 31, a944503 |
+| Setup and hold, routed, extracted | met at SS, TT and FF in func, shift and capture | met in every mode and corner: worst setup +5.51 ps (func SS; shift and capture +331.7 ps), worst hold +0.83 ps (func FF; shift and capture +1.28 ps); 80,291 endpoints timed (1.0.1: +3.35 and +0.50 ps) | `make signoff`, run 31, a944503 |
+| Static IR drop, functional peak | 2.4% per rail in the workload's peak window (the specification's 3% at 1.25 times that peak) | 1.15% on VDD, 1.29% on VSS (9.06 mV) at sign-off, 71.46 mW in the peak window 2379.3 to 2605.6 ns (it counts the SRAMs' Liberty power and their stated powers, integration notes, Power); own check at 1.25 times the mode's peak: func 1.08% / 1.15% at 47.5 mW, shift 0.43% / 0.38%, capture 0.43% / 0.38% (SRAM powers as stated, typical-only models: estimates) | `make signoff`, run 31, a944503 |
+| Slew, port buffers | 0.32 ns at SS; a buffer at every port | electrical check passes after 17 port buffers, slew repair at global route and 3 SLVT drivers in the ECO | `make signoff`, run 31, a944503 |
+| Routed utilization and SLVT share | 56% of the core; at most 35% SLVT cells | 54.04% (standard cells 8,706 um2 with taps; 1.0.1: 55.94%); SLVT 13.00% (6,878 of 52,896 cells; 1.0.1: 11.04%) | `make targets`, run 31, a944503 |
+| Scan shift and reset | every chain shifts; no control output unknown after reset | 16 chains, 931 shift cycles on the routed netlist; 24 control outputs known after reset on the RTL and on the routed netlist | `make scan-shift`, `make reset-x`, run 31, a944503 |
+| Hold cells at global route | at most 2,150, half of 1.0.1's 4,309 | 389 (register 134, scan input 42, SRAM input 213; 22.6 um2), for 378 endpoints under the 10 ps margin in the first round (1.0.1: 3,637); 128 s | run 31, a944503; 1.0.1: run 28 |
+| Hold cells in all | as few as the causes allow | 5,957: 5,568 after the tree (register 1,865, scan input 118, SRAM 3,585; 374.1 um2) and 389 at global route, against 13,865 in 1.0.1 (9,556 + 4,309; register 2,249, scan input 6,668, SRAM 4,948; 1,024.1 um2) | run 31, a944503; run 29 for 1.0.1 |
+| Standard-cell area (sign-off's `cell_area_um2`) | below 1.0.1's 9,239.96 um2 | 8,614.55 um2 (-6.8%) | `make signoff`, run 31, a944503 |
+| Standard-cell power, functional peak window | below 1.0.1's 23.62 mW | 22.86 mW: clock 8.29, sequential 8.21, combinational 6.36 (1.0.1: 8.28, 8.22, 7.12) | `make signoff`, run 31, a944503 |
+| Global route | no overflow | 0 (594,292 um; 1.0.1: 566,410 um, the chains' order adds scan wire) | run 31, a944503 |
+| Detailed route | no violation | 0 router violations after five iterations (18,719, 1,946, 1,221, 61, 0; 1.0.1: seven, from 17,563); route stage 4,853 s (1.0.1: 7,067 s), detailed route 1 h 15 min on twelve threads, 31.6 GB at its peak; the ECO changes no wire | run 31, a944503 |
+| ECO timing against sign-off | worst setup and hold of each mode and corner within 1 ps of sign-off's | all 18 figures equal to 0.001 ps (`5_3_eco_timing.txt` against sign-off's figures) | run 31, a944503 |
+| Hot band above the density buffer | local utilization and the router's first iterations, before and after | 20 um squares at y 41 to 61 um, global route (`make util-map`): x 41 to 141 at 68.4, 74.9, 71.1, 76.5 and 68.3% in 1.0.1, 60.9, 67.7, 64.6, 67.4 and 60.0% in 1.1 (mean of the free area 39.1% and 36.5%); squares at 65% or more 9 and 3; first iterations 18,719 and 1,946 violations (1.0.1: 17,563 and 2,045); route stage 4,853 s (1.0.1: 7,067 s) | run 31, a944503; maps `runs/r28_util_grt.png`, `runs/r31_util_grt.png` |
 
 Runs are recorded in `runs/`, one record for each run that decided something;
 `runs/index.rst` holds their table.
@@ -133,14 +154,16 @@ writes no check of its own where `signoff` has one.
 | `make ci` | The test command: lint, the model's tests, the vector check, `signoff` lock, design, bench, coverage and mutants, the flow through detailed placement with the chains stitched, the placement check in func, shift and capture (no unconstrained endpoint or port, no constraint that matches nothing, fixed macros inside the core, every supply pin connected, a connected power grid), the floorplan check (outline, utilization, keep-outs, channels, pin sides, macro orientation, routing layers, scan flops, the sixteen chains and the group counts), both checks on planted faults, and `signoff run --early` on the placed database |
 | `make model` | The ordering-window model check (outside CI, about three minutes) |
 | `make vectors` | Regenerates the testbench vectors from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes. `cts` builds the trees, balances the core-clock groups, repairs setup and repairs hold with delay cells (`flow/hold_fix.tcl`); `route` is global routing, then port buffers, slew repair at 0.32 ns, hold repair on global-route parasitics at SS and FF and threshold swaps on failing setup paths (`flow/grt_post.tcl`), then the detailed router on twelve threads (at most 21 iterations); `eco` times the routed block on its extracted wires in each mode at each corner as sign-off does (`flow/eco_timing.tcl`, nine sessions side by side), swaps cells on setup paths under a 1 ps margin and drivers of pins over 0.30 ns to SLVT (no wire changes) round by round, writes its last timing to `5_3_eco_timing.txt` and fills; its hold rounds, which would route changed nets again, are off; its database is the one that `final` reads |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes. `cts` builds the trees, balances the core-clock groups, gives each SRAM the clock tap with most hold that keeps 50 ps of setup at its inputs, orders the scan chains by the tree (`flow/scan_order.tcl`), repairs setup and repairs hold with delay cells (`flow/hold_fix.tcl`, 10 ps margin, six rounds); `route` is global routing, then port buffers, slew repair at 0.32 ns, hold repair on global-route parasitics at SS and FF and threshold swaps on failing setup paths (`flow/grt_post.tcl`), then the detailed router on twelve threads (at most 21 iterations); `eco` times the routed block on its extracted wires in each mode at each corner as sign-off does (`flow/eco_timing.tcl`, nine sessions side by side), swaps cells on setup paths under a 1 ps margin and drivers of pins over 0.30 ns to SLVT (no wire changes) round by round, writes its last timing to `5_3_eco_timing.txt` and fills; its hold rounds, which would route changed nets again, are off; its database is the one that `final` reads |
 | `make place-report` | Placed timing, cell mix, global route and the demand across the result-store channel mouth |
 | `make tree-report` | Failing setup and hold endpoints by kind (SRAM pin, flop, scan input, clock gate) on the clock tree as built, before any repair |
-| `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share. Run 28, from an empty build folder with `SIGNOFF_ARGS="--record -j 12"`, took 2 h 56 min on fifteen cores (the route stage 7,067 s, the ECO, final and GDS stages 482 s, the sign-off command about 1,070 s, the own checks 14 minutes) |
+| `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share. Run 31, from an empty build folder with `SIGNOFF_ARGS="--record -j 12"`, took 2 h 11 min on fifteen cores (the route stage 4,853 s, the ECO, final and GDS stages 399 s, then the sign-off command and the own checks) |
 | `make views`, `make views-test` | The hand-off views of the final database in `build/flow/views`: GDS, LEF abstract, func Liberty models at SS, TT and FF, netlists with and without physical cells, SPEF and the SDC of each mode, each read back in OpenROAD (floorplan document, Hand-off views). The test expects the read-back to reject three planted faults. About 15 minutes with `-j3` on a built checkpoint |
 | `make reports` | Hold per mode (func, shift, capture) and corner by endpoint class, each mode's SDC read as written; the same report with the release 1.0 shift SDC (`tests/cases/shift_1_0.sdc`), which must fail on the scan and SRAM inputs that it leaves untimed (`make reports-hold-sdc-test`); static IR per mode with drop maps; and the scan chain description (`make scan-description`, the file that the scan shift simulation reads) |
 | `make ir`, `make targets` | The project's own static IR check per mode at 1.25 times the peak, and routed utilization with the SLVT share; `-test` targets show each failing on planted faults |
 | `make pin-table` | The generated pin table of the integration notes, from the placed or final database |
+| `make hold-causes` | Every hold check of the flow's SDC at FF (and SS on the tree) on the tree before and after its hold repair, the global route before and after its repair and the final database, each in a session of its own: endpoints under 0, 5 and 10 ps by class, the scan links by leaf net and skew, each SRAM's clock against its launching registers and its inputs' setup, the register paths' clock gates, and each endpoint's slack change from one database to the next (`CAUSES_RESULTS` names another build's results); `hold-causes-test` shows it refusing an unreadable line |
+| `make util-map` | Local standard-cell utilization in 20 um squares of the free area, with a picture, on the global route's database (`UTIL_DB` names another) |
 | `make drc-map DRC_ITER=N` | Where the detailed router's markers lie after iteration N: counts by layer, type, 20 um square and distance to the macros, with a picture |
 | `make scan-shift`, `make reset-x` | The project's own scan shift simulation on the routed netlist (it also asserts that `scan_en` holds a whole group period before any group clock edge, which the shift SDC's two-period paths from `scan_en` rest on) and four-state reset simulation, each with a test on planted faults (`-test` targets) |
 
