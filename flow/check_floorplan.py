@@ -9,7 +9,6 @@ import odb
 ASPECT = 1.5
 UTILIZATION_BAND = (50.0, 56.0)
 BANK_CHANNEL_MIN = 12.0
-RESULT_CHANNEL = 28.0
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 TOLERANCE = 0.1
@@ -92,7 +91,7 @@ def utilization(block, core):
           f"{percent:.1f}% (band {low:g} to {high:g}%; cells {cells:.0f}, macros {macros:.0f}, core {core_area:.0f} um2)")
 
 
-def macros(block, core):
+def macros(block, core, config):
     left, bottom, right, top = core
     by_master = {}
     for inst in block.getInsts():
@@ -137,12 +136,15 @@ def macros(block, core):
     orientations = [inst.getOrient() for inst in stores]
     check("result store orientations", orientations == ["MY", "R0"], " ".join(orientations))
     gap = store_boxes[1][0] - store_boxes[0][2]
-    check("result-store channel", near(gap, RESULT_CHANNEL), f"{gap:.2f} um")
+    channel = float(config.get("RESULT_CHANNEL", "nan"))
+    check("result-store channel as set", near(gap, channel), f"{gap:.2f} um against {channel:g}")
 
     box = box_of(block, density[0].getBBox())
     check("density buffer flush with the south edge, west of centre",
           near(box[1], bottom) and (box[0] + box[2]) / 2 < (left + right) / 2, f"at ({box[0]:.2f}, {box[1]:.2f})")
-    check("density buffer orientation", density[0].getOrient() == "R0", density[0].getOrient())
+    # pins face the cells: east from the south-west corner, west elsewhere
+    facing = "MY" if near(box[0], left) else "R0"
+    check("density buffer pins face the cells", density[0].getOrient() == facing, f"{density[0].getOrient()}, {facing} wanted")
 
     hard = [box_of(block, blockage.getBBox()) for blockage in block.getBlockages()
             if not blockage.isSoft() and blockage.getMaxDensity() == 0]
@@ -415,7 +417,7 @@ def main():
 
     outline(block, core, die)
     utilization(block, core)
-    macros(block, core)
+    macros(block, core, config)
     pin_tracks(block)
     keepouts(block)
     pins(block, die)

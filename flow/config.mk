@@ -27,12 +27,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_REPEATABLE_BUILD = 1
 
 # floorplan
-# the outline and its derivation are in the floorplan document
-export DIE_AREA = 0 0 223.56 149.04
-export CORE_AREA = 0.54 0.54 223.02 148.5
+# the outline and its derivation are in the floorplan document: 540 core
+# rows, a 3:2 die on the site, row and M1 to M4 track grids
+export DIE_AREA = 0 0 220.32 146.88
+export CORE_AREA = 0.54 0.54 219.78 146.34
 export BANK_CHANNEL = 12
 export RESULT_CHANNEL = 28
-export DENSITY_BUFFER_X = 80
+# 0 puts the density buffer in the south-west corner, mirrored
+export DENSITY_BUFFER_X = 0
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan.tcl
 export TAPCELL_TCL = $(flow_dir)/tapcell.tcl
@@ -45,6 +47,8 @@ export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_chains.tcl
 export POST_RESIZE_TCL = $(flow_dir)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/connect.tcl
 export IO_PLACER_H = M4 M6
+# south edge, in um from the density buffer's east side
+export AXI_PIN_SPAN = 60
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1

@@ -195,7 +195,7 @@ causes_sessions = tree-ff:4_1_cts_tree:placement tree-ss:4_1_cts_tree:placement 
   grtplain-ff:5_1_grt_plain:grt grt-ff:5_1_grt:grt final-ff:6_final:$(CAUSES_RESULTS)/6_final.spef
 causes_files = $(foreach s,$(causes_sessions),$(CAUSES_WORK)/$(word 1,$(subst :, ,$(s))).txt)
 
-.PHONY: hold-causes hold-causes-test util-map
+.PHONY: hold-causes hold-causes-test util-map congestion-map grt
 $(causes_files): $(CAUSES_WORK)/%.txt:
 	@mkdir -p $(CAUSES_WORK)
 	$(eval cause := $(filter $*:%,$(causes_sessions)))
@@ -228,3 +228,21 @@ UTIL_DB ?= $(flow_results)/5_1_grt.odb
 util-map:
 	@mkdir -p $(flow_project)/build/util
 	openroad -python -exit -no_splash $(flow_project)/flow/util_map.py $(UTIL_DB) $(flow_project)/build/util/$(notdir $(basename $(UTIL_DB)))
+
+# routing demand of a global route over the tracks in 10 um squares
+# (flow/congestion_map.tcl routes the database again and writes its
+# segments; flow/congestion_map.py maps them), on the global route's
+# database unless CONGESTION_DB names another
+CONGESTION_DB ?= $(flow_results)/5_1_grt.odb
+congestion_out = $(flow_project)/build/congestion/$(notdir $(basename $(CONGESTION_DB)))
+congestion-map:
+	@mkdir -p $(flow_project)/build/congestion
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_OUT=$(congestion_out) NUM_CORES=4 \
+	  openroad -exit -no_splash $(flow_project)/flow/congestion_map.tcl > $(congestion_out).log 2>&1
+	openroad -python -exit -no_splash $(flow_project)/flow/congestion_map.py $(CONGESTION_DB) \
+	  $(congestion_out)_segments.txt $(congestion_out)
+
+# The global route with its repairs alone, to judge a floorplan before any
+# detailed route. It sets no stamp, so the route stage runs it again.
+grt: cts
+	$(flow_make) NUM_CORES=12 do-5_1_grt

@@ -119,9 +119,12 @@ set y [expr {$core_top - $store_height}]
 place_flush [lindex $stores 0] $store_left $y MY $core_box
 place_flush [lindex $stores 1] [expr {$store_right - $store_width}] $y R0 $core_box
 
-# density buffer on the south edge, pins facing the fetch logic to its west
+# density buffer on the south edge, pins facing the fetch logic; in the
+# south-west corner it is mirrored, so that its pins face east
 set density [macros_of $block fakeram7_256x32]
 if {[llength $density] != 1} {
   error "expected 1 fakeram7_256x32 density buffer, found [llength $density]"
 }
-place_flush [lindex $density 0] $::env(DENSITY_BUFFER_X) $core_bottom R0 $core_box
+set density_x [expr {max($::env(DENSITY_BUFFER_X), $core_left)}]
+set density_orientation [expr {$density_x == $core_left ? "MY" : "R0"}]
+place_flush [lindex $density 0] $density_x $core_bottom $density_orientation $core_box

@@ -59,8 +59,16 @@ set_io_pin_constraint -region top:$margin-[expr {$store_left - $margin}] \
 set_io_pin_constraint -region right:[expr {$bank_bottom + $bank_height + $margin}]-[expr {$bank_top - $bank_height - $margin}] \
   -pin_names [ports_like $block {store_*}]
 
-# south: AXI west of the density buffer, then clocks, resets and test
-set_io_pin_constraint -region bottom:$margin-[expr {$density_left - $margin}] \
-  -pin_names [ports_like $block {axi_ar* axi_rvalid axi_rready axi_rdata* axi_rresp* axi_rlast}]
-set_io_pin_constraint -region bottom:[expr {$density_right + $margin}]-[expr {$bank_left - $margin}] \
-  -pin_names [ports_like $block {core_clk axi_clk scan_clk_g* core_rst_n axi_rst_n test_mode scan_*}]
+# south: AXI beside the density buffer on the side that its pins face, then
+# clocks, resets and test towards the bank row
+set axi_ports [ports_like $block {axi_ar* axi_rvalid axi_rready axi_rdata* axi_rresp* axi_rlast}]
+set test_ports [ports_like $block {core_clk axi_clk scan_clk_g* core_rst_n axi_rst_n test_mode scan_*}]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+if {abs($density_left - $core_left) < 0.01} {
+  set axi_right [expr {$density_right + $margin + $::env(AXI_PIN_SPAN)}]
+  set_io_pin_constraint -region bottom:[expr {$density_right + $margin}]-$axi_right -pin_names $axi_ports
+  set_io_pin_constraint -region bottom:[expr {$axi_right + $margin}]-[expr {$bank_left - $margin}] -pin_names $test_ports
+} else {
+  set_io_pin_constraint -region bottom:$margin-[expr {$density_left - $margin}] -pin_names $axi_ports
+  set_io_pin_constraint -region bottom:[expr {$density_right + $margin}]-[expr {$bank_left - $margin}] -pin_names $test_ports
+}

@@ -116,4 +116,5 @@ def main():
     write_png(prefix + ".png", pixels, width, height)
 
 
-main()
+if __name__ == "__main__":
+    main()
