@@ -64,15 +64,22 @@ targets:
 	@openroad -python -exit -no_splash checks/targets.py $(CHECKS_DB) > $(CHECKS_WORK)/targets.txt 2>&1; \
 	  status=$$?; cat $(CHECKS_WORK)/targets.txt; exit $$status
 
-# the targets check must fail on a copy of the database with too much area and SLVT
+# the targets check must fail on copies of the database with too much SLVT,
+# cells up to 56.5% of the core, release 1.1's outline and a die one site
+# wider than 3:2; each fault is expected to fail only its own check
+targets_faults = slvt:SLVT.share over:routed.utilization outline_1_1:routed.utilization not_3_2:3:2.die
 targets-test:
 	@mkdir -p $(CHECKS_WORK)/targets-faults
-	FAULT_DB_IN=$(CHECKS_DB) FAULT_DB_OUT=$(CHECKS_WORK)/targets-faults/faults.odb \
-	  openroad -exit -no_splash -no_init tests/cases/targets_faults.tcl > $(CHECKS_WORK)/targets-faults/faults.log 2>&1
-	! openroad -python -exit -no_splash checks/targets.py $(CHECKS_WORK)/targets-faults/faults.odb \
-	  > $(CHECKS_WORK)/targets-faults/check.log 2>&1
-	@for expected in 'FAIL  routed utilization' 'FAIL  SLVT share' 'targets: 0 passed, 2 failed'; do \
-	  grep -q -- "$$expected" $(CHECKS_WORK)/targets-faults/check.log || \
-	    { echo "targets-test: no '$$expected'"; cat $(CHECKS_WORK)/targets-faults/check.log; exit 1; }; \
+	@for fault in $(targets_faults); do \
+	  kind=$${fault%%:*}; expected=$${fault#*:}; \
+	  FAULT_KIND=$$kind FAULT_DB_IN=$(CHECKS_DB) FAULT_DB_OUT=$(CHECKS_WORK)/targets-faults/$$kind.odb \
+	    openroad -exit -no_splash -no_init tests/cases/targets_faults.tcl > $(CHECKS_WORK)/targets-faults/$$kind.log 2>&1 || \
+	    { echo "targets-test: the $$kind fault was not made"; cat $(CHECKS_WORK)/targets-faults/$$kind.log; exit 1; }; \
+	  if openroad -python -exit -no_splash checks/targets.py $(CHECKS_WORK)/targets-faults/$$kind.odb \
+	    > $(CHECKS_WORK)/targets-faults/$$kind.check 2>&1; then \
+	    echo "targets-test: the $$kind fault passed"; cat $(CHECKS_WORK)/targets-faults/$$kind.check; exit 1; fi; \
+	  grep -E "^FAIL  $$expected" $(CHECKS_WORK)/targets-faults/$$kind.check > /dev/null || \
+	    { echo "targets-test: no FAIL of $$expected for the $$kind fault"; cat $(CHECKS_WORK)/targets-faults/$$kind.check; exit 1; }; \
+	  echo "targets-test: $$kind: $$(grep -E "^FAIL  $$expected" $(CHECKS_WORK)/targets-faults/$$kind.check)"; \
 	done
-	@echo "targets-test: both planted faults were reported"
+	@echo "targets-test: every planted fault was reported"
