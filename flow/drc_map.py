@@ -125,7 +125,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("macro_tcl")
     parser.add_argument("out_prefix")
-    parser.add_argument("--die", nargs=2, type=float, default=(223.56, 149.04))
+    parser.add_argument("--die", nargs=2, type=float, default=(220.32, 146.88))
     parser.add_argument("--lef-dir", default=None)
     arguments = parser.parse_args()
     lef_dir = arguments.lef_dir or str(Path(__import__("os").environ["FLOW_HOME"]) / "platforms/asap7/lef")
