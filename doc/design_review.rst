@@ -6,7 +6,11 @@ part in it and who were given only the requirements and the plan. Each finding
 below comes with a failing case that was worked through the plan. The plan and
 the specification carry every fix. A second reading of the plan found cases 12
 to 15, which the specification also fixes. Case 16 comes from setup timing
-after the clock tree and changes the ordering window's pick rule.
+after the clock tree and changes the ordering window's pick rule. Cases 17 to
+21 come from the plan of release 1.2, which moves the block to a smaller 3:2
+outline at 56% routed utilization. A reader who had no part in that plan
+checked it against the budgets and against the rules that the requirements
+fix. The plan carries the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +218,66 @@ after the clock tree and changes the ordering window's pick rule.
        same-cycle pick bins, and the pick rate of a chain of overlapping 1x1
        quads as ``overlap_chain_cycles``); sign-off setup at SS on the next
        clock-tree database
+   * - 17
+     - ``make targets`` accepts routed utilization up to 57.0% (56% with a
+       one-point margin), has no lower bound, and only reports the 3:2
+       outline without judging it. The block of release 1.1 at 54.04%
+       (run 31), a block at 56.8% or a die slightly off 3:2 therefore pass
+       ``make signoff``.
+     - high
+     - ``make targets`` fails unless routed utilization is from 55.5% to
+       56.0% and the die is exactly 3:2 on the site and row grids.
+     - ``make targets-test`` with three planted faults (release 1.1's
+       outline at 54.04%, a die that is not 3:2, a block over 56.0%); the
+       release run's ``make targets``
+   * - 18
+     - With 0.27 um rows, 0.054 um sites and the 0.54 um core margin, a 3:2
+       die moves in steps of 0.54 x 0.81 um (two rows), about 0.41 points of
+       utilization each. The first estimate of 219.6 x 146.4 um lies off the
+       grid. With run 31's cell and macro area, 538 core rows give 56.06% and
+       540 give 55.65%, so a limit of 56.0% alone leaves a single legal
+       outline, which a small change in cell area can push out.
+     - medium
+     - The plan gives both grid outlines (538 rows, die 219.51 x 146.34 um,
+       and 540 rows, die 220.32 x 146.88 um) and a band of 55.5% to 56.0%,
+       wider than one step. ``make targets`` runs on each trial's
+       global-route database, and the outline moves one step before the
+       detailed route when the area leaves the band.
+     - The outline trials' records at global route (run 33 onward); the
+       release run's ``make targets``
+   * - 19
+     - The requirements keep a target that three attempts have missed on the
+       pending list, and the README must then say that the design is not
+       signed off. The README of release 1.1 said that it was signed off
+       while the pick rate of overlapping quads (case 16) stood on the
+       pending list.
+     - high
+     - The README, the integration notes and the summaries of the run
+       records say that the sign-off command gives SIGNOFF PASS and the
+       project's own checks pass, but that the design is not signed off
+       while a listed miss remains, and they name the miss.
+     - README, integration notes and run record summaries of the release
+       1.2 commit
+   * - 20
+     - The locked ``die_area_um2`` goal (at most 33,320 um2) passes on any
+       smaller die, so the locked limits do not hold the new outline.
+     - low
+     - None. The goal is kept as it is, because the locked limits do not
+       change after RTL freeze and release 1.1 must still pass against them.
+       The smaller outline is held by ``make targets`` (case 17).
+     - The release run's ``make targets``; sign-off's ``die_area_um2`` goal
+   * - 21
+     - The func SDC sets a BUFx4 driving cell on every input, the clock
+       ports included, and the Liberty timing models of the hand-off views
+       are written from it. If ``write_timing_model`` counts that driver
+       into each arc, the top level, which sets its own driver, counts it
+       twice.
+     - medium
+     - The views' check compares the model's arcs with the block's own
+       timing at the same input slew and load, for a few ports of each
+       interface, and the views are corrected if the driver is counted.
+     - The timing models' comparison of run 32, repeated on the release 1.2
+       views
 
 The rate that case 16 gave up has been sought in three designs of the pick. The
 first took each entry's eligibility from its dependency row in the pick cycle.
