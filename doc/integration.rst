@@ -11,7 +11,9 @@ are on the south edge. What the ports carry and the order of events at them are
 given in the Graciosa-VRS interface document. This document gives what the top
 level must provide around the block.
 
-The block is signed off as release 1.1 (commit a944503). Its release run
+Release 1.1 (commit a944503) passes the sign-off command and the project's
+own checks, but the block is not signed off, because one miss remains on the
+pending list: the pick rate of overlapping quads (Deviations). The release run
 (run 31) built it from an empty build folder on a clean clone, without moving
 the checkout, and gave SIGNOFF PASS for vrs_slice in func, shift and capture
 at SS, TT and FF; the project's own checks passed on the same database.
@@ -20,8 +22,7 @@ Release 1.1 has the outline, pins, grid, RTL and constraints of release 1.0.1
 (Scan), each SRAM's clock tap chosen from its own timing, and 5,957 hold
 delay cells in place of 13,865. Release 1.0 (0445818, run 26) had 1.0.1's
 layout; 1.0.1 corrected its shift constraints (Modes and test controls) and
-the ECO's timing. The one deviation
-from the requirements is listed under Deviations.
+the ECO's timing.
 
 Pins
 ----
@@ -579,7 +580,7 @@ Deviations
 ----------
 
 The pending list of the sign-off holds one item, which the customer must
-accept.
+accept. While it is listed, the block is not signed off.
 
 .. list-table::
    :header-rows: 1

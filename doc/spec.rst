@@ -7,8 +7,10 @@ coarse quads at the rate that the bin's fragment-density map and the draw state
 choose, sends them to the shader cluster, takes the shaded quads back in any
 order, and writes their fragments into an on-block tile memory in API order for
 overlapping pixels. At bin end the tile memory is streamed to the resolve unit.
-The block is one flat level in ASAP7, signed off at 1.1 GHz with eleven SRAM
-macros. The ports and packet formats are in the interface document
+The block is one flat level in ASAP7 at 1.1 GHz with eleven SRAM macros. It
+passes the sign-off command and the project's own checks but is not signed off,
+because the pick rate of overlapping quads (Ordering window) stays listed as a
+miss. The ports and packet formats are in the interface document
 (``doc/interface.rst``).
 
 Bin geometry and coarse sizes

@@ -64,8 +64,8 @@ scratch (run 21's own first pass had 8,021 at 80%). With
 where the route stage still had 1,889 violations; a clean result needs the
 four passes of the route stage, about two and a half hours.
 The ECO with hold rounds was stopped in that first pass. The checkpoint that
-was signed off (below) is the ECO without hold rounds: threshold swaps, fill
-and extraction (branch ``release21``, 223 s), so that the router's 14
+went through sign-off (below) is the ECO without hold rounds: threshold swaps,
+fill and extraction (branch ``release21``, 223 s), so that the router's 14
 violations stand; hold is left to the next pass. A hold margin of 30 ps at
 the tree in place of 5 ps was tried there (branch ``next-grid`` on the frozen
 outline, floorplan to clock tree, 1,795 s): 15,815 endpoints were under it,

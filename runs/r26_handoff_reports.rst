@@ -2,9 +2,11 @@ Run 26: hand-off views and reports
 ==================================
 
 ``make views``, ``make reports-hold``, ``make reports-ir`` and ``make
-layout-picture`` ran on run 26's signed-off database (build of 0445818),
-after ``make signoff``, on three cores beside the sign-off command's release
-run. Excerpts follow; the files themselves stay in ``build/``.
+layout-picture`` ran on run 26's database (build of 0445818), which gave
+SIGNOFF PASS, after ``make signoff``, on three cores beside the sign-off
+command's release run. The block was not signed off, since the pick rate of
+overlapping quads stayed on the pending list. Excerpts follow; the files
+themselves stay in ``build/``.
 
 Views
 -----

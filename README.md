@@ -16,8 +16,10 @@ layout-picture` in run 31.
 
 ## Status
 
-Release 1.1 is signed off: the design and flow of commit a944503, built and
-judged by run 31. Run 31 is one uninterrupted `make signoff
+Release 1.1, the design and flow of commit a944503, passes the sign-off
+command (SIGNOFF PASS) and the project's own checks, but the design is not
+signed off, because one miss remains on the pending list (below). Release
+1.1 was built and judged by run 31, one uninterrupted `make signoff
 SIGNOFF_ARGS="--record -j 12"` on a clean clone of a944503 with an empty
 build folder under `/var/cache`, from 11:51 to 14:03 UTC on 2026-12-23,
 through to the verdict without moving the checkout: SIGNOFF PASS for
@@ -30,6 +32,16 @@ with the SLVT share. On the same build `signoff run signoff/vrs_slice.toml
 --release`, `make views` and `make reports` were run (run 31's record gives
 their results). The commits after a944503 add only documents, records and
 two report targets (`make hold-causes`, `make util-map`) that no stage reads.
+
+The remaining miss is the pick rate of overlapping quads. With the ordering
+window's ready bit, a quad waits one cycle more behind an overlapping quad of
+one write cycle, so a chain of 16 overlapping 1x1-rate quads is picked in 31
+cycles, where the requirements' one coarse quad per cycle gives 16 (bench run
+`ordering`, figure `overlap_chain_cycles`). Three designs of the pick were
+tried (design review, case 16). The third reached 16 cycles but failed setup
+after the clock tree and the bench's tag check, so the frozen RTL stays. The
+miss stays listed in `signoff/pending` as a deviation for the customer to
+accept.
 
 Release 1.0.1 stays buildable from commit 30aea52 (run 28), and release 1.0
 from 0445818 (run 26).
@@ -80,15 +92,7 @@ within 1 ps of failing setup and on drivers of pins over 0.30 ns (28 cells in
 run 31), and fills.
 
 Open items: none of the sign-off command's. The pending list holds only the
-deviation below.
-
-Known deviation: with the window's ready bit, a chain of overlapping 1x1-rate
-quads is picked every other cycle (16 quads in 31 cycles, bench figure
-`overlap_chain_cycles`), short of the one coarse quad per cycle that the
-requirements state. Three designs were tried (design review, case 16); the
-third reached 16 cycles but failed setup after the tree and the bench's tag
-check, so the frozen RTL stays and the deviation is for the customer to
-accept.
+pick rate of overlapping quads (above).
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
