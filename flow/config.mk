@@ -65,6 +65,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/grt_pre.tcl
 # and the setup slack kept for the detailed wires.
 export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/grt_post.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+# the buffer of a scan link taken off a failing launch net: the least input
+# capacitance, and its delay serves the link's hold
+export SCAN_ISOLATION_CELL = HB1xp67_ASAP7_75t_R
 export MAX_SLEW = 320
 export GRT_HOLD_ROUNDS = 4
 export GRT_HOLD_MARGIN = 10

@@ -29,6 +29,12 @@ detailed_placement
 grt_reroute
 repair_report grt "after port buffers and slew repair"
 
+# scan links off the outputs of registers that launch failing paths
+repair_scan_isolation grt $::env(SCAN_ISOLATION_CELL)
+detailed_placement
+grt_reroute
+repair_report grt "after scan-link isolation"
+
 # Hold for every mode at both corners, on the global route's parasitics. The
 # flow SDC holds the functional and scan clocks together with test_mode and
 # scan_en free, so its paths cover those of func, shift and capture. The

@@ -127,3 +127,41 @@ proc repair_base_master {name} {
   return $base
 }
 
+
+# A register that launches a path failing setup, and whose output also feeds
+# the next flop's scan input, gets a buffer at its output for that scan input
+# alone, so that the functional net no longer carries the chain's wire: the
+# worst path at global route of the 540-row floorplan (trial 1) left
+# u_back.u_window.g_entry[42].parity_q with 15.8 fF on QN, 134.8 ps to its
+# output, and a 29 um link to the next flop's SI. Returns the number inserted.
+proc repair_scan_isolation {stage cell} {
+  set count 0
+  set seen [dict create]
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
+    set name [get_full_name $start]
+    if {[dict exists $seen $name] || ![string match */QN $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set links {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $start] -filter "direction == input"] {
+      if {[string match */SI [get_full_name $load]]} {
+        lappend links $load
+      }
+    }
+    if {![llength $links]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $start]
+    lassign [[$iterm getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -load_pins $links \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_isolation_${count}_ -net_name scan_isolation_net_${count}_
+    incr count
+  }
+  puts "$stage: $count scan links moved off failing launch nets"
+  return $count
+}
