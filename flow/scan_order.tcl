@@ -16,7 +16,8 @@
 #    captured no later than it is launched;
 #  - inside a block, the next leaf is the one nearest the last flop, with a
 #    later clock arrival counted as extra distance;
-#  - inside a leaf, the next flop is the nearest one.
+#  - inside a leaf, the next flop is the nearest one, and the leaf's path is
+#    then shortened by reversals (scan_order_two_opt).
 # A synchronizer's second stage still follows its first.
 source [file join [file dirname [file normalize [info script]]] scan_common.tcl]
 
@@ -38,6 +39,38 @@ proc scan_order_gate {net} {
     set net [[$inst findITerm A] getNet]
   }
   return root
+}
+
+# An open path through one leaf's flops, its first point fixed (where the
+# chain comes from), shortened by reversing stretches of it while any
+# reversal gains: the nearest-flop walk alone leaves long links at its end.
+proc scan_order_two_opt {path} {
+  set count [llength $path]
+  for {set pass 0} {$pass < 100} {incr pass} {
+    set gained 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $path [expr {$i - 1}]] - ax ay
+        lassign [lindex $path $i] - bx by
+        lassign [lindex $path $j] - cx cy
+        set before [expr {abs($bx - $ax) + abs($by - $ay)}]
+        set after [expr {abs($cx - $ax) + abs($cy - $ay)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $path [expr {$j + 1}]] - dx dy
+          set before [expr {$before + abs($dx - $cx) + abs($dy - $cy)}]
+          set after [expr {$after + abs($dx - $bx) + abs($dy - $by)}]
+        }
+        if {$after < $before - 1e-6} {
+          set path [concat [lrange $path 0 [expr {$i - 1}]] [lreverse [lrange $path $i $j]] [lrange $path [expr {$j + 1}] end]]
+          set gained 1
+        }
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  return $path
 }
 
 proc scan_order_run {} {
@@ -146,20 +179,24 @@ proc scan_order_run {} {
             set flops [lsort -real -index 1 [lsort -real -index 2 $flops]]
             set position [list [lindex $flops 0 1] [lindex $flops 0 2] 0.0]
           }
+          set path [list [list {} [lindex $position 0] [lindex $position 1]]]
           while {[llength $flops]} {
             set pick 0
             set near 1e18
             set i 0
+            set last [lindex $path end]
             foreach flop $flops {
-              set d [expr {abs([lindex $flop 1] - [lindex $position 0]) + abs([lindex $flop 2] - [lindex $position 1])}]
+              set d [expr {abs([lindex $flop 1] - [lindex $last 1]) + abs([lindex $flop 2] - [lindex $last 2])}]
               if {$d < $near} {
                 set near $d
                 set pick $i
               }
               incr i
             }
-            set flop [lindex $flops $pick]
+            lappend path [lindex $flops $pick]
             set flops [lreplace $flops $pick $pick]
+          }
+          foreach flop [lrange [scan_order_two_opt $path] 1 end] {
             lappend order [lindex $flop 0]
             set position [list [lindex $flop 1] [lindex $flop 2] [dict get $mean $best]]
           }
