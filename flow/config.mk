@@ -117,11 +117,13 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 # cells need the router again on the nets that they touch. Margins in ps.
 # The hold rounds are off: in run 26 the router, run again after 53 hold
 # cells, went over the whole block once more (18,078 markers after its first
-# pass) and stopped with 489. The 4 endpoints that the ECO's own session read
-# at up to -2.4 ps at FF came from loading both corners in one session;
-# timed as sign-off times it, the routed database meets hold in every mode at
-# every corner (func FF +0.50 ps), so no hold round is needed. The rounds
-# still time in the ECO's own session, on the flow's SDC.
+# pass) and stopped with 489. That was its second call in the session, after
+# the first had stopped on DRT-1231 (run 34); the stage now stops there. The 4 endpoints that
+# the ECO's own session read at up to -2.4 ps at FF came from loading both
+# corners in one session; timed as sign-off times it, the routed database
+# meets hold in every mode at every corner (func FF +0.50 ps), so no hold
+# round is needed. The rounds still time in the ECO's own session, on the
+# flow's SDC.
 export ECO_HOLD_ROUNDS = 0
 export ECO_HOLD_MARGIN = 4
 export ECO_SETUP_RESERVE = 10

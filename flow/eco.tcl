@@ -25,55 +25,56 @@ set eco_reserve $::env(ECO_SETUP_RESERVE)
 
 # The detailed router on the changed design. It can stop with DRT-1231 (a
 # pin without an access point) on nets that the ECO did not touch (seen on a
-# routed ASAP7 block at this size); the nets of the instances that it names
-# then lose their wires too, and it runs once more.
+# routed ASAP7 block at this size). The stage then stops rather than run the
+# router again in this session: after that stop, a second detailed_route
+# rerouted every net of the block and kept the first call's markers to the
+# end (run 26, run 34). The nets of the instances that it names lose their
+# wires, and the database is written for a router session of its own.
 proc eco_detailed_route {} {
+  global work
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \
-        -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-    } message]} {
-      return
-    }
-    puts "eco: detailed route stopped: $message"
-    if {$attempt == 3 || ![string match *1231* $message]} {
-      error "eco: detailed route failed: $message"
-    }
-    # the error names its pin only in the log
-    set names {}
-    set log [open $::env(LOG_DIR)/5_3_eco.log]
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-      regsub {/[^/]+$} $pin {} inst_name
-      lappend names $inst_name
-    }
-    close $log
-    set destroyed 0
-    foreach word [lsort -unique $names] {
-      # the database keeps the escapes of bus bits in instance names
-      set inst [$block findInst $word]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $word]]
-      }
-      if {$inst eq "NULL"} {
-        puts "eco: DRT-1231 names $word, which the database does not hold"
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr destroyed
-        }
-      }
-    }
-    if {$destroyed == 0} {
-      error "eco: DRT-1231 names no instance with wires: $message"
-    }
-    puts "eco: $destroyed nets of the instances named lose their wires; the router runs again"
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion
+  if {![catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1 \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  } message]} {
+    return
   }
+  puts "eco: detailed route stopped: $message"
+  if {![string match *1231* $message]} {
+    error "eco: detailed route failed: $message"
+  }
+  # the error names its pin only in the log
+  set names {}
+  set log [open $::env(LOG_DIR)/5_3_eco.log]
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+    regsub {/[^/]+$} $pin {} inst_name
+    lappend names $inst_name
+  }
+  close $log
+  set destroyed 0
+  foreach word [lsort -unique $names] {
+    # the database keeps the escapes of bus bits in instance names
+    set inst [$block findInst $word]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $word]]
+    }
+    if {$inst eq "NULL"} {
+      puts "eco: DRT-1231 names $word, which the database does not hold"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+  write_db $work/eco_drt1231.odb
+  error "eco: DRT-1231: $destroyed nets of the instances named lost their wires;\
+    $work/eco_drt1231.odb needs detailed_route in a session of its own"
 }
 
 # standard cells whose place and base master are as before

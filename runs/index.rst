@@ -318,3 +318,13 @@ mode, unless the record says otherwise.
      - 0 router violations after five iterations; LVS clean
      - 8,615 (sign-off's figure)
      - SIGNOFF PASS, release run PASS (record 24 of 24); hold cells 5,957 (global route 389), standard-cell power 22.86 mW (:doc:`r31_release_1_1`)
+   * - 34
+     - cb49e36 (tools; run 26's logs, and the ECO's sequence on a copy of release 1.1's routed database)
+     - detailed route, first iteration (one call to its end, a second stopped at 30%)
+     -
+     -
+     -
+     -
+     - 1,787 markers after the first call's first iteration (50 delay cells)
+     -
+     - run 26's ECO router went over the whole block because the DRT-1231 recovery ran ``detailed_route`` a second time in the session after the first call had stopped; the stage now stops there and writes the database for a router session of its own (:doc:`r34_eco_router_cause`)
