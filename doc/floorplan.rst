@@ -1,7 +1,7 @@
 Graciosa-VRS floorplan
 ======================
 
-The slice is one flat block, 223.56 x 149.04 um, with its core inset by 0.54 um
+The slice is one flat block, 220.32 x 146.88 um, with its core inset by 0.54 um
 on every side. Eleven SRAM macros sit on the north, east and south edges, where
 their pin edges face routing channels, and the standard cells fill the west,
 the centre and the band between the two bank rows. The data flow runs west to
@@ -48,20 +48,67 @@ synthesis report of the flow's synthesis stage; see the run records).
      - (8,928 + 9,081) / 0.56
 
 At RTL freeze the outline was fixed from the routed block of the frozen RTL
-(run 21): standard cells 9,006.2 um2 routed, taps included, and 9,333.9 um2
-with the 4,471 hold cells that the ECO placed on the same routed database to
-close hold on extracted parasitics. With the macros' 9,081 um2, 56% of the
-core gives a 3:2 die of 223.56 x 149.04 um (33,319 um2) on the row grid, as
-the project's target check (``make targets``) derives it. Runs up to 22 were
-built on the planning outline of 221.13 x 147.42 um; run 23 and every run
-after it on the frozen one.
+(run 21) at 223.56 x 149.04 um (33,319 um2, 548 core rows). Releases 1.0.1 and
+1.1 were built on it. Release 1.1 took much of the hold buffering back, so its
+routed block (run 31) filled 54.04% of that core. The slice is placed six
+times on the chip, so release 1.2 moves to the smallest 3:2 outline that the
+same cells fill to between 55.5% and 56%.
 
-The core is 222.48 x 147.96 um (32,918 um2, 548 rows). Its height is a whole
-number of 0.27 um rows, its width a whole number of 0.054 um sites, and with
-the 0.54 um margin the die is exactly 3:2. The margin keeps the bottom supply
-rail, and its vias, inside the die. The placed utilization is held between
-50% and 56% (see Placement), which leaves room for the clock tree and the
-hold buffers that come after placement.
+A legal outline is exactly 3:2, its core is inset by the 0.54 um margin on
+every side, and the core is a whole number of 0.27 um rows high and a whole
+number of 0.054 um sites wide. For a core of n rows the die is 0.27 (n + 4) um
+high and 1.5 times that wide, so its core width, 0.405 n + 0.54 um, is whole
+sites only for even n. The outline therefore steps by two rows, 0.54 um in
+height and 0.81 um in width, or about 0.41 points of utilization at this size.
+The tracks of every layer start at the die origin, so each layer's grid is the
+same on any of these dies. The band of 55.5% to 56% is wider than one step, so
+some legal outline always lands in it, and where two do the smaller is taken.
+``make targets`` checks all of this on the routed block. With release 1.1's
+routed area (8,706.4 um2 of standard cells with taps and 9,081.0 um2 of
+macros, run 31) the legal outlines near the band are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core rows
+     - Die (um)
+     - Die area (um2)
+     - Core area (um2)
+     - Utilization at release 1.1's area
+   * - 536
+     - 218.70 x 145.80
+     - 31,886.5
+     - 31,494.0
+     - 56.48%
+   * - 538
+     - 219.51 x 146.34
+     - 32,123.1
+     - 31,729.1
+     - 56.06%
+   * - 540
+     - 220.32 x 146.88
+     - 32,360.6
+     - 31,965.2
+     - 55.65%
+   * - 542
+     - 221.13 x 147.42
+     - 32,599.0
+     - 32,202.1
+     - 55.24%
+   * - 548 (releases 1.0.1 and 1.1)
+     - 223.56 x 149.04
+     - 33,319.4
+     - 32,918.1
+     - 54.04%
+
+The 540-row outline is the only one in the band. It is also whole tracks of
+M1 to M6 wide (6,120 of 0.036 um), which the 538-row outline is not. The cells
+move with the outline, so each floorplan trial is judged by ``make targets``
+on its global-route database, and the outline would move one step before the
+detailed route if the area left the band (run 33). The die is 220.32 x 146.88
+um (32,361 um2, 2.9% below release 1.1) and the core 219.24 x 145.8 um
+(31,965 um2, 540 rows of 4,060 sites). The locked die-area goal of sign-off
+(at most 33,320 um2) is a ceiling and still holds.
 
 Macros
 ------
@@ -91,14 +138,28 @@ to 7), and the result-store macros as A then B.
      - A MY, B R0
    * - ``fakeram7_256x32``
      - Density buffer
-     - Flush with the south edge, west edge at x = 80 um
-     - R0
+     - Flush with the south-west corner of the core
+     - MY
 
 A fakeram has all of its signal pins on its west edge in M4, so MY turns them
 to the east. Each bank row is two pairs (MY then R0) whose pins face a shared
 channel, and the pairs meet back to back. A row is therefore 4 x 16.72 + 2 x 12
 = 90.88 um wide. The result store occupies 2 x 33.25 + 28 = 94.5 um west of the
 north bank row.
+
+The density buffer sits in the south-west corner, mirrored so that its pins
+face east to the fetch logic and the AXI pins beside it. Up to release 1.1 it
+stood on the south edge at x = 80 um, where it split the logic below the
+ordering window in two. The global route of run 31 left the 20 um squares
+west of it and between it and the south bank row at 0 to 33% local
+utilization, while the band above it (y = 41 to 61 um) read 61 to 68%. In the
+corner it takes room that the cells did not use, it lies 20 to 40 um from the
+rate selector that reads it, and the fetch logic and the window's lower part
+meet without a macro between them. On the smaller outline this plan gave the
+shortest wire and the best setup at global route of the three trials of run
+33. The placed utilization is held between 50% and 56% (see Placement), which
+leaves room for the clock tree and the hold buffers that come after
+placement.
 
 Channels
 --------
@@ -146,10 +207,10 @@ from the corners and from the macros named below.
      - Between the two bank rows
    * - South
      - ``axi_`` (read address and read data)
-     - West of the density buffer
+     - 60 um east of the density buffer (``AXI_PIN_SPAN``)
    * - South
      - Clocks, resets, ``test_mode``, ``scan_``
-     - Between the density buffer and the south bank row
+     - Between the AXI pins and the south bank row
 
 Power grid
 ----------
@@ -205,8 +266,9 @@ stacks at 25 um left 3.45% of static drop at sign-off on run 21's block; at
 6.25 um run 23's routed block read 0.99% on VDD and 1.15% on VSS.
 
 The bumps are on a 50 um grid centred on the die, at least 8 um (half a pad)
-from its edge: five columns at x = 11.78 to 211.78 um and three rows at y =
-24.52 to 124.52 um. Bump (i, j) is VDD where i + j is even, which gives 8 VDD
+from its edge: five columns at x = 10.16 to 210.16 um and three rows at y =
+23.44 to 123.44 um (on the 548-row outline of releases 1.0.1 and 1.1 they
+were at x = 11.78 and y = 24.52 um onwards). Bump (i, j) is VDD where i + j is even, which gives 8 VDD
 and 7 VSS bumps. At an estimated 1.6 W/mm2 the block draws about 52 mW, or
 about 9 mA at 0.7 V for each VDD bump (12 mA at 1.25 times the peak). A 16 um
 pad covers two M9 straps of its own net, and the M8 straps under it carry

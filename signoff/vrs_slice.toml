@@ -57,38 +57,38 @@ workload = "+test=workload"
 from_ns = 2379.3
 to_ns = 2605.6
 sources.VDD = [
-  ["M9", 10.230, 18.520], ["M9", 10.230, 24.520], ["M9", 10.230, 30.520],
-  ["M9", 10.230, 118.520], ["M9", 10.230, 124.520], ["M9", 10.230, 130.520],
-  ["M9", 16.480, 18.520], ["M9", 16.480, 24.520], ["M9", 16.480, 30.520],
-  ["M9", 16.480, 118.520], ["M9", 16.480, 124.520], ["M9", 16.480, 130.520],
-  ["M9", 60.230, 68.520], ["M9", 60.230, 74.520], ["M9", 60.230, 80.520],
-  ["M9", 66.480, 68.520], ["M9", 66.480, 74.520], ["M9", 66.480, 80.520],
-  ["M9", 110.230, 18.520], ["M9", 110.230, 24.520], ["M9", 110.230, 30.520],
-  ["M9", 110.230, 118.520], ["M9", 110.230, 124.520], ["M9", 110.230, 130.520],
-  ["M9", 116.480, 18.520], ["M9", 116.480, 24.520], ["M9", 116.480, 30.520],
-  ["M9", 116.480, 118.520], ["M9", 116.480, 124.520], ["M9", 116.480, 130.520],
-  ["M9", 160.230, 68.520], ["M9", 160.230, 74.520], ["M9", 160.230, 80.520],
-  ["M9", 166.480, 68.520], ["M9", 166.480, 74.520], ["M9", 166.480, 80.520],
-  ["M9", 210.230, 18.520], ["M9", 210.230, 24.520], ["M9", 210.230, 30.520],
-  ["M9", 210.230, 118.520], ["M9", 210.230, 124.520], ["M9", 210.230, 130.520],
-  ["M9", 216.480, 18.520], ["M9", 216.480, 24.520], ["M9", 216.480, 30.520],
-  ["M9", 216.480, 118.520], ["M9", 216.480, 124.520], ["M9", 216.480, 130.520],
+  ["M9", 8.610, 17.440], ["M9", 8.610, 23.440], ["M9", 8.610, 29.440],
+  ["M9", 8.610, 117.440], ["M9", 8.610, 123.440], ["M9", 8.610, 129.440],
+  ["M9", 14.860, 17.440], ["M9", 14.860, 23.440], ["M9", 14.860, 29.440],
+  ["M9", 14.860, 117.440], ["M9", 14.860, 123.440], ["M9", 14.860, 129.440],
+  ["M9", 58.610, 67.440], ["M9", 58.610, 73.440], ["M9", 58.610, 79.440],
+  ["M9", 64.860, 67.440], ["M9", 64.860, 73.440], ["M9", 64.860, 79.440],
+  ["M9", 108.610, 17.440], ["M9", 108.610, 23.440], ["M9", 108.610, 29.440],
+  ["M9", 108.610, 117.440], ["M9", 108.610, 123.440], ["M9", 108.610, 129.440],
+  ["M9", 114.860, 17.440], ["M9", 114.860, 23.440], ["M9", 114.860, 29.440],
+  ["M9", 114.860, 117.440], ["M9", 114.860, 123.440], ["M9", 114.860, 129.440],
+  ["M9", 158.610, 67.440], ["M9", 158.610, 73.440], ["M9", 158.610, 79.440],
+  ["M9", 164.860, 67.440], ["M9", 164.860, 73.440], ["M9", 164.860, 79.440],
+  ["M9", 208.610, 17.440], ["M9", 208.610, 23.440], ["M9", 208.610, 29.440],
+  ["M9", 208.610, 117.440], ["M9", 208.610, 123.440], ["M9", 208.610, 129.440],
+  ["M9", 214.860, 17.440], ["M9", 214.860, 23.440], ["M9", 214.860, 29.440],
+  ["M9", 214.860, 117.440], ["M9", 214.860, 123.440], ["M9", 214.860, 129.440],
 ]
 sources.VSS = [
-  ["M9", 7.080, 68.520], ["M9", 7.080, 74.520], ["M9", 7.080, 80.520],
-  ["M9", 13.330, 68.520], ["M9", 13.330, 74.520], ["M9", 13.330, 80.520],
-  ["M9", 57.080, 18.520], ["M9", 57.080, 24.520], ["M9", 57.080, 30.520],
-  ["M9", 57.080, 118.520], ["M9", 57.080, 124.520], ["M9", 57.080, 130.520],
-  ["M9", 63.330, 18.520], ["M9", 63.330, 24.520], ["M9", 63.330, 30.520],
-  ["M9", 63.330, 118.520], ["M9", 63.330, 124.520], ["M9", 63.330, 130.520],
-  ["M9", 107.080, 68.520], ["M9", 107.080, 74.520], ["M9", 107.080, 80.520],
-  ["M9", 113.330, 68.520], ["M9", 113.330, 74.520], ["M9", 113.330, 80.520],
-  ["M9", 157.080, 18.520], ["M9", 157.080, 24.520], ["M9", 157.080, 30.520],
-  ["M9", 157.080, 118.520], ["M9", 157.080, 124.520], ["M9", 157.080, 130.520],
-  ["M9", 163.330, 18.520], ["M9", 163.330, 24.520], ["M9", 163.330, 30.520],
-  ["M9", 163.330, 118.520], ["M9", 163.330, 124.520], ["M9", 163.330, 130.520],
-  ["M9", 207.080, 68.520], ["M9", 207.080, 74.520], ["M9", 207.080, 80.520],
-  ["M9", 213.330, 68.520], ["M9", 213.330, 74.520], ["M9", 213.330, 80.520],
+  ["M9", 5.460, 67.440], ["M9", 5.460, 73.440], ["M9", 5.460, 79.440],
+  ["M9", 11.710, 67.440], ["M9", 11.710, 73.440], ["M9", 11.710, 79.440],
+  ["M9", 55.460, 17.440], ["M9", 55.460, 23.440], ["M9", 55.460, 29.440],
+  ["M9", 55.460, 117.440], ["M9", 55.460, 123.440], ["M9", 55.460, 129.440],
+  ["M9", 61.710, 17.440], ["M9", 61.710, 23.440], ["M9", 61.710, 29.440],
+  ["M9", 61.710, 117.440], ["M9", 61.710, 123.440], ["M9", 61.710, 129.440],
+  ["M9", 105.460, 67.440], ["M9", 105.460, 73.440], ["M9", 105.460, 79.440],
+  ["M9", 111.710, 67.440], ["M9", 111.710, 73.440], ["M9", 111.710, 79.440],
+  ["M9", 155.460, 17.440], ["M9", 155.460, 23.440], ["M9", 155.460, 29.440],
+  ["M9", 155.460, 117.440], ["M9", 155.460, 123.440], ["M9", 155.460, 129.440],
+  ["M9", 161.710, 17.440], ["M9", 161.710, 23.440], ["M9", 161.710, 29.440],
+  ["M9", 161.710, 117.440], ["M9", 161.710, 123.440], ["M9", 161.710, 129.440],
+  ["M9", 205.460, 67.440], ["M9", 205.460, 73.440], ["M9", 205.460, 79.440],
+  ["M9", 211.710, 67.440], ["M9", 211.710, 73.440], ["M9", 211.710, 79.440],
 ]
 macro_mw.fakeram_256x64 = 1.2
 macro_mw.fakeram7_64x256 = 2.0
