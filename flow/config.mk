@@ -68,6 +68,7 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 # the buffer of a scan link taken off a failing launch net: the least input
 # capacitance, and its delay serves the link's hold
 export SCAN_ISOLATION_CELL = HB1xp67_ASAP7_75t_R
+export SCAN_ISOLATION_MARGIN = 50
 export MAX_SLEW = 320
 export GRT_HOLD_ROUNDS = 4
 export GRT_HOLD_MARGIN = 10

@@ -29,8 +29,8 @@ detailed_placement
 grt_reroute
 repair_report grt "after port buffers and slew repair"
 
-# scan links off the outputs of registers that launch failing paths
-repair_scan_isolation grt $::env(SCAN_ISOLATION_CELL)
+# scan links off the outputs of registers that launch failing or near paths
+repair_scan_isolation grt $::env(SCAN_ISOLATION_CELL) $::env(SCAN_ISOLATION_MARGIN)
 detailed_placement
 grt_reroute
 repair_report grt "after scan-link isolation"

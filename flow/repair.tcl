@@ -128,16 +128,20 @@ proc repair_base_master {name} {
 }
 
 
-# A register that launches a path failing setup, and whose output also feeds
+# A register that launches a path failing setup, or within the margin (ps) of
+# failing, and whose output also feeds
 # the next flop's scan input, gets a buffer at its output for that scan input
 # alone, so that the functional net no longer carries the chain's wire: the
 # worst path at global route of the 540-row floorplan (trial 1) left
 # u_back.u_window.g_entry[42].parity_q with 15.8 fF on QN, 134.8 ps to its
 # output, and a 29 um link to the next flop's SI. Returns the number inserted.
-proc repair_scan_isolation {stage cell} {
+# The margin covers the last global route of the stage: paths that met setup
+# after the threshold swaps came back at -42.9 ps once the changed nets were
+# routed again (trial 1 with isolation at a margin of 0, entry 38's parity).
+proc repair_scan_isolation {stage cell margin} {
   set count 0
   set seen [dict create]
-  foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max [expr {$margin * 1e-12}] \
                  -group_path_count 100000 -endpoint_path_count 1] {
     set start [get_property $end startpoint]
     set name [get_full_name $start]
