@@ -16,8 +16,8 @@ define views_step
 endef
 
 .PHONY: views views-test views-start views-copy views-physical \
-  $(addprefix views-liberty-,$(views_corners)) $(addprefix views-sdc-,$(views_modes)) \
-  $(addprefix views-read-,$(views_reads))
+  $(addprefix views-liberty-,$(views_corners)) $(addprefix views-model-sdc-,$(views_corners)) \
+  $(addprefix views-sdc-,$(views_modes)) $(addprefix views-read-,$(views_reads))
 
 # Hand-off views of the final database, each read back in OpenROAD. Most
 # steps are independent once the database is built, so make -j runs them
@@ -41,9 +41,13 @@ views-physical: views-start
 	$(call views_step,views_physical,$(views_run) RUN_SCRIPT=$(flow_project)/flow/views_physical.tcl RUN_LOG_NAME_STEM=views_physical)
 	python3 $(flow_project)/flow/views_lef.py $(views_work)/abstract.lef $(views_work)/figures.txt $(views_dir)/vrs_slice.lef
 
+# the models' constraints: func without the inputs' driving cell
+$(addprefix views-model-sdc-,$(views_corners)): views-model-sdc-%: views-start
+	$(call views_step,views_model_sdc_$*,$(views_run) RUN_SCRIPT=$(flow_project)/flow/views_model_sdc.tcl RUN_LOG_NAME_STEM=views_model_sdc_$* VIEWS_CORNER=$*)
+
 # TT and FF measure the SS constraints view against their own clock arrival
 views-liberty-TT views-liberty-FF: views-sdc-func
-$(addprefix views-liberty-,$(views_corners)): views-liberty-%: views-start
+$(addprefix views-liberty-,$(views_corners)): views-liberty-%: views-model-sdc-%
 	$(call views_step,views_liberty_$*,$(views_run) RUN_SCRIPT=$(flow_project)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_liberty_$* VIEWS_CORNER=$*)
 
 $(addprefix views-sdc-,$(views_modes)): views-sdc-%: views-start
