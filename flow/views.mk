@@ -15,7 +15,7 @@ define views_step
 	echo "views: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(views_work)/times.txt
 endef
 
-.PHONY: views views-test views-start views-copy views-physical \
+.PHONY: views views-test views-start views-copy views-physical views-model-check views-model-check-test \
   $(addprefix views-liberty-,$(views_corners)) $(addprefix views-model-sdc-,$(views_corners)) \
   $(addprefix views-sdc-,$(views_modes)) $(addprefix views-read-,$(views_reads))
 
@@ -25,7 +25,8 @@ endef
 views: $(addprefix views-read-,$(views_reads))
 	@grep -h "^views: func at" $(flow_logs)/views_liberty_TT.log $(flow_logs)/views_liberty_FF.log
 	@cd $(views_dir) && ls -l | awk 'NR > 1 { printf "views: %-28s %12d bytes\n", $$9, $$5 }'
-	@echo "views: every view was written and read back"
+	@$(MAKE) --no-print-directory views-model-check
+	@echo "views: every view was written and read back, and the SS model agrees with the block"
 
 views-start: gds
 	@rm -rf $(views_dir) $(views_work)
@@ -87,4 +88,66 @@ views-test:
 	  { echo "views-test: the cut SPEF was not reported"; exit 1; }
 	@grep -q "views: FAIL spef: 1 drivers of nets with loads unannotated" $(views_faults)/net.check || \
 	  { echo "views-test: the missing SPEF net was not reported"; exit 1; }
+	@$(MAKE) --no-print-directory views-model-check-test
 	@echo "views-test: every planted fault was reported"
+
+# A model against the block's own timing from its pins, for ports of every
+# interface and both clocks' insertion delays. Both sides leave out the
+# sign-off BUFx4's delay but keep its transition. The tolerance covers the
+# one effect that the model cannot carry: an output's load at the end of the
+# block's own wire to its pin (up to 2.0 ps at 5 fF, run 32). The BUFx4
+# moves every compared arc by 6.7 ps or more.
+VIEWS_CHECK_CORNER ?= SS
+VIEWS_CHECK_LIB ?= $(views_dir)/vrs_slice_func_$(subst S,s,$(subst T,t,$(subst F,f,$(VIEWS_CHECK_CORNER)))).lib
+views_check_work = $(FLOW_WORK)/views-model-check/$(VIEWS_CHECK_CORNER)
+views_check_tolerance = 3
+views_check_ports = cmd_valid cmd_data[0] cmd_data[63] cmd_ready \
+  stamp_valid stamp_data[0] stamp_data[47] stamp_ready \
+  quad_valid quad_data[0] quad_data[63] quad_credit \
+  ret_valid ret_tag[5] ret_data[0] ret_data[255] ret_credit \
+  store_valid store_data[0] store_data[255] store_last store_ready \
+  axi_arvalid axi_araddr[16] axi_araddr[31] axi_rready axi_arready axi_rvalid axi_rdata[0] axi_rdata[127]
+views_model_check = python3 $(flow_project)/flow/views_model_check.py
+
+views-model-check:
+	@test -f $(VIEWS_CHECK_LIB) || { echo "views-model-check: no $(VIEWS_CHECK_LIB); make views first"; exit 1; }
+	@rm -rf $(views_check_work) && mkdir -p $(views_check_work) $(views_work)
+	$(call views_step,views_model_check_sdc,$(views_run) RUN_SCRIPT=$(flow_project)/flow/views_model_sdc.tcl \
+	  RUN_LOG_NAME_STEM=views_model_check_sdc VIEWS_CORNER=$(VIEWS_CHECK_CORNER) VIEWS_WORK=$(views_check_work))
+	$(call views_step,views_model_check,$(views_run) RUN_SCRIPT=$(flow_project)/flow/views_model_check.tcl \
+	  RUN_LOG_NAME_STEM=views_model_check VIEWS_CORNER=$(VIEWS_CHECK_CORNER) VIEWS_CHECK_WORK=$(views_check_work) \
+	  VIEWS_CHECK_PORTS='$(views_check_ports)')
+	@$(views_model_check) $(VIEWS_CHECK_LIB) $(views_check_work)/block.txt $(views_check_tolerance) \
+	  $(views_check_ports) > $(views_check_work)/check.txt; status=$$?; cat $(views_check_work)/check.txt; exit $$status
+
+# the check must fail on a model with one arc 25 ps off, on one that lacks
+# an arc, on one cut off halfway and on a block figure it cannot read
+views_check_faults = $(views_check_work)/faults
+views-model-check-test:
+	@test -f $(views_check_work)/block.txt || \
+	  { echo "views-model-check-test: no figures in $(views_check_work); make views-model-check first"; exit 1; }
+	@rm -rf $(views_check_faults) && mkdir -p $(views_check_faults)
+	python3 $(flow_project)/tests/cases/views_model_faults.py $(VIEWS_CHECK_LIB) $(views_check_work)/block.txt $(views_check_faults)
+	@$(views_model_check) $(VIEWS_CHECK_LIB) $(views_check_work)/block.txt $(views_check_tolerance) $(views_check_ports) \
+	  > $(views_check_faults)/good.check || \
+	  { echo "views-model-check-test: the model without faults failed"; cat $(views_check_faults)/good.check; exit 1; }
+	@for fault in shifted missing cut; do \
+	  ! $(views_model_check) $(views_check_faults)/$$fault.lib $(views_check_work)/block.txt $(views_check_tolerance) \
+	    $(views_check_ports) > $(views_check_faults)/$$fault.check 2>&1 || \
+	  { echo "views-model-check-test: the check passed the $$fault model"; exit 1; }; \
+	done
+	@! $(views_model_check) $(VIEWS_CHECK_LIB) $(views_check_faults)/block.txt $(views_check_tolerance) \
+	  $(views_check_ports) > $(views_check_faults)/figures.check 2>&1 || \
+	  { echo "views-model-check-test: the check passed the unreadable block figure"; exit 1; }
+	@grep -q "views: FAIL model check: ret_valid hold rise: .*difference +2[45]\.[0-9] ps" $(views_check_faults)/shifted.check || \
+	  { echo "views-model-check-test: the shifted arc was not reported"; exit 1; }
+	@grep -q "views: FAIL model check: store_ready: no setup_rising arc from core_clk in the model" \
+	  $(views_check_faults)/missing.check || \
+	  { echo "views-model-check-test: the missing arc was not reported"; exit 1; }
+	@grep -q "views: FAIL model check: .* is not closed" $(views_check_faults)/cut.check || \
+	  { echo "views-model-check-test: the cut model was not reported"; exit 1; }
+	@grep -q "views: FAIL model check: .*block.txt:[0-9]*: block setup cmd_valid core_clk rise 12.3.4" \
+	  $(views_check_faults)/figures.check || \
+	  { echo "views-model-check-test: the unreadable figure was not reported"; exit 1; }
+	@grep -h "views: FAIL" $(views_check_faults)/*.check | sed 's/^/views-model-check-test: /'
+	@echo "views-model-check-test: every planted fault was reported"
