@@ -318,3 +318,13 @@ mode, unless the record says otherwise.
      - 0 router violations after five iterations; LVS clean
      - 8,615 (sign-off's figure)
      - SIGNOFF PASS, release run PASS (record 24 of 24); hold cells 5,957 (global route 389), standard-cell power 22.86 mW (:doc:`r31_release_1_1`)
+   * - 32
+     - dd341aa (views) on run 31's database
+     - no build; timing models written again and compared with the block's own timing
+     -
+     -
+     -
+     -
+     -
+     - 8,615 (run 31)
+     - release 1.1's models counted the inputs' BUFx4 (17 ps at core_clk) and the 5 fF output load twice (11 to 16 ps): 100 of 100 SS arcs off by 6.7 to 32.3 ps; models now written without the driving cell, all within 2.1 ps at SS, TT and FF; make views-model-check (:doc:`r32_timing_model_driver`)
