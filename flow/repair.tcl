@@ -141,7 +141,7 @@ proc repair_base_master {name} {
 proc repair_scan_isolation {stage cell margin} {
   set count 0
   set seen [dict create]
-  foreach end [find_timing_paths -path_delay max -corner slow -slack_max [expr {$margin * 1e-12}] \
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $margin \
                  -group_path_count 100000 -endpoint_path_count 1] {
     set start [get_property $end startpoint]
     set name [get_full_name $start]
