@@ -13,7 +13,7 @@ CONFIG := signoff/vrs_slice.toml
 all: place
 
 # checks that every landing runs
-ci: test ci-place ci-early ci-floorplan check-place-test check-floorplan-test reports-test drc-map-test hold-causes-test
+ci: test ci-place ci-early ci-floorplan check-place-test check-floorplan-test reports-test drc-map-test hold-causes-test congestion-map-test
 	@echo "ci: all stages passed"
 
 test: lint model-test vectors-check bench-check

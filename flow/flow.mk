@@ -195,7 +195,7 @@ causes_sessions = tree-ff:4_1_cts_tree:placement tree-ss:4_1_cts_tree:placement 
   grtplain-ff:5_1_grt_plain:grt grt-ff:5_1_grt:grt final-ff:6_final:$(CAUSES_RESULTS)/6_final.spef
 causes_files = $(foreach s,$(causes_sessions),$(CAUSES_WORK)/$(word 1,$(subst :, ,$(s))).txt)
 
-.PHONY: hold-causes hold-causes-test util-map congestion-map grt
+.PHONY: hold-causes hold-causes-test util-map congestion-map congestion-map-test grt
 $(causes_files): $(CAUSES_WORK)/%.txt:
 	@mkdir -p $(CAUSES_WORK)
 	$(eval cause := $(filter $*:%,$(causes_sessions)))
@@ -241,6 +241,15 @@ congestion-map:
 	  openroad -exit -no_splash $(flow_project)/flow/congestion_map.tcl > $(congestion_out).log 2>&1
 	openroad -python -exit -no_splash $(flow_project)/flow/congestion_map.py $(CONGESTION_DB) \
 	  $(congestion_out)_segments.txt $(congestion_out)
+
+# the map must refuse a segment line that it cannot read
+congestion-map-test: place
+	@mkdir -p $(flow_project)/build/congestion
+	! openroad -python -exit -no_splash $(flow_project)/flow/congestion_map.py $(ci_db) \
+	  $(flow_project)/tests/cases/congestion_unparsed.txt $(flow_project)/build/congestion/unparsed > $(flow_project)/build/congestion/unparsed.log 2>&1
+	@grep -q "congestion_map: FAIL .*unparsed line" $(flow_project)/build/congestion/unparsed.log || \
+	  { echo "congestion-map-test: the unreadable line was not refused"; cat $(flow_project)/build/congestion/unparsed.log; exit 1; }
+	@echo "congestion-map-test: the unreadable line was refused"
 
 # The global route with its repairs alone, to judge a floorplan before any
 # detailed route. It sets no stamp, so the route stage runs it again.
