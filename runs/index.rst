@@ -328,6 +328,16 @@ mode, unless the record says otherwise.
      -
      - 8,615 (run 31)
      - release 1.1's models counted the inputs' BUFx4 (17 ps at core_clk) and the 5 fF output load twice (11 to 16 ps): 100 of 100 SS arcs off by 6.7 to 32.3 ps; models now written without the driving cell, all within 2.1 ps at SS, TT and FF; make views-model-check (:doc:`r32_timing_model_driver`)
+   * - 33
+     - 8745f06 to d6c1fa0 (floorplan trials 1, 2, 3 and 1b) on run 31's synthesis
+     - global route with its repairs, no detailed route
+     - -19.9 (trial 1b, after the repairs, global-route parasitics)
+     - -0.06
+     - 0 (global route, FF)
+     - 0
+     -
+     - 8,625 (trial 1b, without taps)
+     - 540-row outline (220.32 x 146.88 um), 55.64%; density buffer in the south-west corner; chain paths shortened in each leaf and scan links taken off near-failing launch nets; trial 1b's wire 582,408 um against run 31's 594,292 (:doc:`r33_outline_trials`)
    * - 34
      - cb49e36 (tools; run 26's logs, and the ECO's sequence on a copy of release 1.1's routed database)
      - detailed route, first iteration (one call to its end, a second stopped at 30%)
