@@ -661,6 +661,22 @@ ir`` writes the project's own static IR report for func and shift into
 ``build/checks/ir/ir_report.txt``, and sign-off's power and IR figures stand in
 the report of its run.
 
+The Liberty timing models are written by OpenSTA's ``write_timing_model``, one
+corner in a session of its own, from the func constraints written out flat
+without the BUFx4 driving cell that the sign-off constraints put on every
+input. Each input keeps the transition that the BUFx4 gives it at that corner,
+and the model is written before anything is timed. The top level therefore
+times its own drivers into the block's pins, and a model output's load is the
+top-level net plus the pin's own capacitance. ``make views-model-check``
+compares the SS model's setup, hold, clock-to-output and clock insertion arcs
+for 30 ports of every interface with the block's own timing from its pins, at
+the same input transitions and the 5 fF output load, and fails beyond 3 ps.
+Release 1.1's models were 6.7 to 32.3 ps off at SS on all 100 compared arcs,
+because they counted the input driver and the output load twice (run 32), so
+they must not be used. Only 30 of the 927 signal pins are compared, in func,
+and the SRAMs' extra derate is not in the models, because
+``write_timing_model`` leaves derates out.
+
 .. list-table::
    :header-rows: 1
 

@@ -159,7 +159,10 @@ release 1.1 also had. And the register's QN carries 15.8 fF and takes 134.8
 ps, because it also feeds the next flop's scan input, 29 um away
 (``g_entry[42].x_q[5]``). The scan chain's wire thus sits on a critical
 functional net. The second register, ``store_read_tag[0]`` (8 endpoints,
--30.1 ps), drives eleven local loads and no long link.
+-30.1 ps), drives eleven local loads and no long link. The worst paths of trials 2
+and 3 start at an entry's parity register as well: entry 51 in trial 2 (95
+of its 128 failing endpoints, -49.6 ps) and entry 18 in trial 3 (198 of the
+first 200 of its 611, -77.2 ps).
 
 Fixes
 -----
