@@ -2,7 +2,7 @@ Graciosa-VRS integration
 ========================
 
 ``vrs_slice`` is delivered as one flat hard block in ASAP7: a 3:2 die of
-223.56 x 149.04 um with its core inset by 0.54 um on every side, eleven SRAM
+220.32 x 146.88 um (32,361 um2) with its core inset by 0.54 um on every side, eleven SRAM
 macros inside, signals on M1 to M7 and the block's own power grid on M8 and M9,
 whose M9 straps are its supply pins. Commands and stamps enter on the west
 edge, coarse quads leave and shaded returns arrive on the north edge, store-out
@@ -30,8 +30,8 @@ Pins
 Pins are placed by interface along the die edges, on M4 and M6 on the west and
 east edges and on M5 and M7 on the north and south edges, at least 2 um from the
 corners and from the macros (Graciosa-VRS floorplan, Pins). The table gives the
-span of each interface along its edge, from the placed database of commit
-34bc642 on the frozen outline. Positions are pin centres in um from the die's
+span of each interface along its edge, from the placed database of the
+release 1.2 commit d6c1fa0 (run 35) on the 540-row outline. Positions are pin centres in um from the die's
 lower-left corner, y on the west and east edges and x on the north and south
 edges.
 
@@ -47,63 +47,63 @@ edges.
    * - ``cmd_``
      - west
      - 66 (65, 1)
-     - M4 (41), M6 (25)
-     - 77.100
-     - 87.312
+     - M4 (39), M6 (27)
+     - 75.948
+     - 92.748
    * - ``stamp_``
      - west
      - 50 (49, 1)
-     - M4 (29), M6 (21)
-     - 55.952
-     - 66.924
+     - M4 (40), M6 (10)
+     - 28.432
+     - 47.916
    * - ``quad_``
      - north
      - 66 (1, 65)
-     - M5 (65), M7 (1)
-     - 7.568
-     - 35.628
+     - M5 (62), M7 (4)
+     - 18.064
+     - 32.364
    * - ``ret_``
      - north
      - 264 (263, 1)
-     - M5 (161), M7 (103)
-     - 53.264
-     - 121.932
+     - M5 (149), M7 (115)
+     - 69.904
+     - 100.524
    * - ``store_``
      - east
      - 259 (1, 258)
-     - M4 (159), M6 (100)
-     - 50.028
-     - 82.192
+     - M4 (148), M6 (111)
+     - 50.508
+     - 83.344
    * - ``axi_``
      - south
      - 180 (133, 47)
-     - M5 (178), M7 (2)
-     - 2.028
-     - 77.964
+     - M5 (122), M7 (58)
+     - 10.956
+     - 70.860
    * - Clocks (``core_clk``, ``axi_clk``, ``scan_clk_g0`` to ``scan_clk_g3``)
      - south
      - 6 (6, 0)
      - M7 (6)
-     - 122.896
-     - 123.536
+     - 84.368
+     - 85.008
    * - Resets (``core_rst_n``, ``axi_rst_n``)
      - south
      - 2 (2, 0)
-     - M5 (2)
-     - 129.996
-     - 130.092
+     - M5 (1), M7 (1)
+     - 73.548
+     - 109.968
    * - Scan (``scan_in``, ``scan_out``, ``scan_en``)
      - south
      - 33 (17, 16)
-     - M5 (33)
-     - 90.444
-     - 93.516
+     - M5 (28), M7 (5)
+     - 72.972
+     - 117.804
    * - ``test_mode``
      - south
      - 1 (1, 0)
      - M7 (1)
-     - 122.640
-     - 122.640
+     - 83.984
+     - 83.984
 
 The pin placer orders the pins of an interface to suit the placement, not by
 bit index, so the bits of a bus are not in order along the edge. The position
@@ -439,11 +439,14 @@ The block has one supply, VDD at a nominal 0.7 V, and its ground VSS. Its
 supply pins are the M9 straps of its grid, which run the height of the core in
 VDD and VSS pairs. A pair is two 1.9 um straps 1.2 um apart, and the pairs
 repeat every 6.25 um (an eighth of the bump pitch) across the core. In the
-placed database of commit 34bc642 there are 35 straps of each net (Graciosa-VRS
-pins, Supply pins).
+placed database of release 1.2 there are 35 straps of each net, VDD from x =
+2.36 to 214.86 um and VSS from 5.46 to 217.96 um (Graciosa-VRS pins, Supply
+pins).
 
 The grid assumes bumps on a 50 um grid centred on the die, with 16 um pads.
-For this die that gives five columns and three rows. Bump (i, j), counted from
+For this die that gives five columns and three rows, as on the 548-row die of
+releases 1.0.1 and 1.1, whose grid stood 1.62 um further east and 1.08 um
+further north. Bump (i, j), counted from
 the lower-left, is VDD when i + j is even, so there are eight VDD and seven VSS
 bumps. A pair of M9 straps is centred under every bump column, and two straps
 of the bump's own net lie whole under each pad.
@@ -452,24 +455,24 @@ of the bump's own net lie whole under each pad.
    :header-rows: 1
 
    * - y (um)
-     - x = 11.78
-     - 61.78
-     - 111.78
-     - 161.78
-     - 211.78
-   * - 124.52
+     - x = 10.16
+     - 60.16
+     - 110.16
+     - 160.16
+     - 210.16
+   * - 123.44
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 74.52
+   * - 73.44
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 24.52
+   * - 23.44
      - VDD
      - VSS
      - VDD
