@@ -162,11 +162,13 @@ writes no check of its own where `signoff` has one.
 | `make place-report` | Placed timing, cell mix, global route and the demand across the result-store channel mouth |
 | `make tree-report` | Failing setup and hold endpoints by kind (SRAM pin, flop, scan input, clock gate) on the clock tree as built, before any repair |
 | `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share. Run 31, from an empty build folder with `SIGNOFF_ARGS="--record -j 12"`, took 2 h 11 min on fifteen cores (the route stage 4,853 s, the ECO, final and GDS stages 399 s, then the sign-off command and the own checks) |
-| `make views`, `make views-test` | The hand-off views of the final database in `build/flow/views`: GDS, LEF abstract, func Liberty models at SS, TT and FF, netlists with and without physical cells, SPEF and the SDC of each mode, each read back in OpenROAD (floorplan document, Hand-off views). The test expects the read-back to reject three planted faults. About 15 minutes with `-j3` on a built checkpoint |
+| `make views`, `make views-test` | The hand-off views of the final database in `build/flow/views`: GDS, LEF abstract, func Liberty models at SS, TT and FF (written without the inputs' driving cell, one corner a session, and compared arc by arc with the block's own timing by `make views-model-check`), netlists with and without physical cells, SPEF and the SDC of each mode, each read back in OpenROAD (floorplan document, Hand-off views). The test expects the read-back to reject three planted faults. About 15 minutes with `-j3` on a built checkpoint |
 | `make reports` | Hold per mode (func, shift, capture) and corner by endpoint class, each mode's SDC read as written; the same report with the release 1.0 shift SDC (`tests/cases/shift_1_0.sdc`), which must fail on the scan and SRAM inputs that it leaves untimed (`make reports-hold-sdc-test`); static IR per mode with drop maps; and the scan chain description (`make scan-description`, the file that the scan shift simulation reads) |
-| `make ir`, `make targets` | The project's own static IR check per mode at 1.25 times the peak, and routed utilization with the SLVT share; `-test` targets show each failing on planted faults |
+| `make ir`, `make targets` | The project's own static IR check per mode at 1.25 times the peak; and the targets: routed utilization from 55.5% to 56%, the die exactly 3:2 with its core on the site and row grids, no smaller legal outline in that band, and the SLVT share; `-test` targets show each failing on planted faults (for the targets: release 1.1's outline, a die one site off 3:2, cells up to 56.5% and all-SLVT cells) |
 | `make pin-table` | The generated pin table of the integration notes, from the placed or final database |
 | `make hold-causes` | Every hold check of the flow's SDC at FF (and SS on the tree) on the tree before and after its hold repair, the global route before and after its repair and the final database, each in a session of its own: endpoints under 0, 5 and 10 ps by class, the scan links by leaf net and skew, each SRAM's clock against its launching registers and its inputs' setup, the register paths' clock gates, and each endpoint's slack change from one database to the next (`CAUSES_RESULTS` names another build's results); `hold-causes-test` shows it refusing an unreadable line |
+| `make congestion-map` | Routing demand of a global route over the adjusted tracks in 10 um squares, by direction, with a picture (`flow/congestion_map.tcl` routes the database again and writes its segments; `CONGESTION_DB` names another database); `congestion-map-test` shows it refusing an unreadable segment line |
+| `make grt` | The global route with its repairs alone, after the tree, to judge a floorplan before any detailed route (it sets no stamp) |
 | `make util-map` | Local standard-cell utilization in 20 um squares of the free area, with a picture, on the global route's database (`UTIL_DB` names another) |
 | `make drc-map DRC_ITER=N` | Where the detailed router's markers lie after iteration N: counts by layer, type, 20 um square and distance to the macros, with a picture |
 | `make scan-shift`, `make reset-x` | The project's own scan shift simulation on the routed netlist (it also asserts that `scan_en` holds a whole group period before any group clock edge, which the shift SDC's two-period paths from `scan_en` rest on) and four-state reset simulation, each with a test on planted faults (`-test` targets) |
