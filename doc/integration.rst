@@ -11,6 +11,12 @@ are on the south edge. What the ports carry and the order of events at them are
 given in the Graciosa-VRS interface document. This document gives what the top
 level must provide around the block.
 
+This document describes the release 1.2 candidate (commit d6c1fa0) on the
+540-row outline. Its whole run (run 35) gave SIGNOFF FAIL on setup and hold,
+clock-pin slew and the slew of one net, so it is not released; the outline,
+pins and bump plan of release 1.1 are in this document at commit a944503, and
+the figures below that name run 31 are release 1.1's.
+
 Release 1.1 (commit a944503) passes the sign-off command and the project's
 own checks, but the block is not signed off, because one miss remains on the
 pending list: the pick rate of overlapping quads (Deviations). The release run

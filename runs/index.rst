@@ -348,3 +348,13 @@ mode, unless the record says otherwise.
      - 1,787 markers after the first call's first iteration (50 delay cells)
      -
      - run 26's ECO router went over the whole block because the DRT-1231 recovery ran ``detailed_route`` a second time in the session after the first call had stopped; the stage now stops there and writes the database for a router session of its own (:doc:`r34_eco_router_cause`)
+   * - 35
+     - d6c1fa0 (release 1.2 candidate)
+     - whole sign-off from an empty build folder on a clean clone, uninterrupted
+     - -10.5 (after the ECO's 53 swaps)
+     - -0.03
+     - -8.9 (shift FF, scan inputs)
+     - 0
+     - 0 router violations after seven iterations
+     - 8,625 (sign-off's figure)
+     - SIGNOFF FAIL: slack, clocks (2 clock pins at 63.4 ps, TT) and electrical (41 pins of one net over 0.32 ns); the outline is 2.9% smaller; no release (:doc:`r35_release_1_2_candidate`)

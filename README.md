@@ -7,7 +7,8 @@ the map and the draw state choose (1x1 to 4x4), sends them to the shader
 cluster, takes the shaded quads back in any order, and writes their fragments
 into an eight-bank tile memory in API order for overlapping pixels. At bin end
 the tile memory streams out to the resolve unit. The block is one flat level in
-ASAP7 at 1.1 GHz, with eleven SRAM macros, on a die of 223.56 x 149.04 um.
+ASAP7 at 1.1 GHz, with eleven SRAM macros, on a die of 220.32 x 146.88 um
+(release 1.1: 223.56 x 149.04 um).
 
 ![The released block: the eleven macros by function, standard cells in 2 um tiles coloured by unit](runs/r31_layout_units.png)
 
@@ -16,22 +17,41 @@ layout-picture` in run 31.
 
 ## Status
 
-Release 1.1, the design and flow of commit a944503, passes the sign-off
-command (SIGNOFF PASS) and the project's own checks, but the design is not
-signed off, because one miss remains on the pending list (below). Release
-1.1 was built and judged by run 31, one uninterrupted `make signoff
-SIGNOFF_ARGS="--record -j 12"` on a clean clone of a944503 with an empty
-build folder under `/var/cache`, from 11:51 to 14:03 UTC on 2026-12-23,
-through to the verdict without moving the checkout: SIGNOFF PASS for
+Main holds the release 1.2 candidate (commit d6c1fa0): the same RTL,
+testbench and limits as release 1.1 on a 3:2 outline 2.9% smaller, 220.32 x
+146.88 um (540 core rows), sized so that the routed block fills 55.5% to 56%
+of its core (floorplan document, Outline). Its first whole run, run 35 (one
+`make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone with an empty
+build folder, from 18:37 UTC on 2026-12-23), did not pass the sign-off
+command: SIGNOFF FAIL, 25 checks passed and three failed on the routed
+block. The router ended at zero violations.
+
+- `electrical`: slew over 0.32 ns on 41 pins at FF (0.343 ns at worst), all
+  loads of one 99-load net in the density fetch;
+- `clocks`: two register clock pins at 63.4 ps of slew at TT against 60;
+- `slack`: setup -10.5 ps at func SS on 5 window endpoints after the ECO's
+  threshold swaps, and hold up to -8.9 ps on scan inputs (42 endpoints at
+  shift and capture FF, 2 to 4 in func).
+
+The slew and hold misses need cells that change wires on the routed block, and the ECO's hold
+rounds, which would route them incrementally, are off. `signoff/pending`
+lists all three with their figures and causes (run 35 record). The 1.2 target of
+the outline is not yet met by a signed-off run.
+
+Release 1.1, the design and flow of commit a944503, stays the release. It
+passes the sign-off command (SIGNOFF PASS) and the project's own checks, but
+the design is not signed off, because one miss remains on the pending list
+(below). Release 1.1 was built and judged by run 31, one uninterrupted `make
+signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone of a944503 with an
+empty build folder, from 11:51 to 14:03 UTC on 2026-12-23: SIGNOFF PASS for
 vrs_slice in func, shift and capture at SS, TT and FF (28 checks pass, 6 not
-applicable: frozen, antenna, rebuilt, levels, faults, record), and the
-project's own checks pass on the same routed database: scan shift on all
-sixteen chains, the four-state reset simulation on the RTL and the routed
-netlist, static IR per mode at 1.25 times the peak, and routed utilization
-with the SLVT share. On the same build `signoff run signoff/vrs_slice.toml
---release`, `make views` and `make reports` were run (run 31's record gives
-their results). The commits after a944503 add only documents, records and
-two report targets (`make hold-causes`, `make util-map`) that no stage reads.
+applicable), and the own checks pass on the same routed database. It is
+rebuilt by `git clone`, `git checkout a944503` and `make signoff` in that
+checkout with an empty `build` folder. The timing models that its flow
+writes count the inputs' driving cell and the output load twice, 6.7 to 32.3
+ps at SS; run 32 wrote them again from run 31's database with the corrected
+views flow (`make views`, checked by `make views-model-check`), within 2.1 ps
+of the block's own timing at SS, TT and FF.
 
 The remaining miss is the pick rate of overlapping quads. With the ordering
 window's ready bit, a quad waits one cycle more behind an overlapping quad of
@@ -45,6 +65,24 @@ accept.
 
 Release 1.0.1 stays buildable from commit 30aea52 (run 28), and release 1.0
 from 0445818 (run 26).
+
+What the release 1.2 candidate changes, against release 1.1 (run 33 judged
+three floorplans at global route, run 35 is its whole run):
+
+- The outline: 540 core rows in place of 548, derived from release 1.1's
+  routed area (floorplan document, Outline); `make targets` now fails
+  outside 55.5% to 56%, off an exact 3:2 die on the site and row grids, or
+  where a smaller legal outline would also land in the band.
+- The density buffer sits mirrored in the south-west corner, which run 31's
+  maps showed the cells did not use, with the AXI pins beside it. The old
+  position on the smaller die (trial 3) began the global route at -294.5 ps.
+- The chains: each leaf's path is shortened by reversals (55.4 mm of links
+  against 58.2 mm), and a register that launches a path within 50 ps of
+  failing at global route hands its scan link to a delay cell (19 links),
+  because trial 1's worst path carried a 29 um link on its launch net.
+- The hand-off timing models are written without the inputs' driving cell
+  and compared with the block (run 32); the ECO stops after DRT-1231 in
+  place of routing again in the same session (run 34).
 
 What changed since release 1.0.1 (30aea52, run 28): the hold buffering is
 taken back at its causes, with the RTL, the outline and the limits unchanged.
@@ -91,8 +129,8 @@ extracted block the ECO changes no wire: it swaps cells to SLVT on paths
 within 1 ps of failing setup and on drivers of pins over 0.30 ns (28 cells in
 run 31), and fills.
 
-Open items: none of the sign-off command's. The pending list holds only the
-pick rate of overlapping quads (above).
+Open items: the two sign-off misses of the release 1.2 candidate (above) and
+the pick rate of overlapping quads, all in `signoff/pending`.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -103,19 +141,19 @@ apply.
 |---|---|---|---|
 | Worst setup slack at SS, placed (5% OCV, 27 ps uncertainty, scan flops, chains and clock gates in) | no worse than -45 ps | +30.5 ps (placement parasitics, ideal clocks) | run 18, b30ec4b |
 | Window depth | multiple of 8 from 32 to 64, nearest 50,000 cells | 56 (47,915 synthesized cells) | run 1, 18f46d5 |
-| Outline | 3:2 at 56% routed utilization | die 223.56 x 149.04 um (33,319 um2), fixed at RTL freeze and built, the same as 1.0.1 | run 31, a944503 |
+| Outline | 3:2 at 56% routed utilization; since 1.2 a 3:2 die on the site and row grids at 55.5 to 56.0% (`make targets`) | 1.2 candidate: die 220.32 x 146.88 um (32,360.6 um2, 2.9% below 1.1), 540 rows, 55.64% routed, the smaller 538-row outline would give 56.06%; release 1.1: 223.56 x 149.04 um (33,319 um2), 54.04% | run 35, d6c1fa0 (not signed off); run 31, a944503 |
 | Placed utilization | 50 to 56% (floorplan check) | 51.3% (cells 7,816 um2, macros 9,081 um2, core 32,918 um2) | run 26, 97c3888 |
 | Scan groups | flop counts within 10% of each other | 3,173 / 3,212 / 3,041 / 3,139 scan flops in groups 0 to 3, 5.6% apart (floorplan check on the placed database; group 0 includes the AXI-domain flops) | run 26, 97c3888 |
 | Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 803 flops (floorplan check), ordered by the clock tree since 1.1, described in the final scan chain description | run 31, a944503 |
 | `drain_cycles` | at most 272 | 265 | bench, cc007ba |
 | `quad_cycles` | at most 528 | 512 | bench, cc007ba |
 | Pick rate of overlapping quads | one coarse quad per cycle in each direction | 16 overlapping 1x1 quads picked in 31 cycles (`overlap_chain_cycles`); a deviation, open after three designs | bench, cc007ba; run 25 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS for vrs_slice: 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), in one uninterrupted run from an empty build folder | `make signoff`, run 31, a944503 |
+| Sign-off verdict | SIGNOFF PASS | release 1.1: SIGNOFF PASS for vrs_slice: 28 checks pass, 6 not applicable, in one uninterrupted run from an empty build folder (run 31, a944503); 1.2 candidate: SIGNOFF FAIL, 25 pass, slack, clocks and electrical fail (run 35, d6c1fa0) | `make signoff`, runs 31 and 35 |
 | Checks of the sign-off command | pass | lock, placement, size, structure, grid, design, equiv, bench (20 of 20), coverage (100% of lines and branches), mutants (100%), gatesim (24 of 24), electrical, parasitics, corners, slack, crossings, lvs (traced; the kit has no deck), macros, power, drc (0 violations beyond the rules that stock blocks break, on the sampled windows), ir, routing (0 router violations), rtl, exceptions, clocks, constrained, sdc, goals | `make signoff`, run 31, a944503 |
 | Setup and hold, routed, extracted | met at SS, TT and FF in func, shift and capture | met in every mode and corner: worst setup +5.51 ps (func SS; shift and capture +331.7 ps), worst hold +0.83 ps (func FF; shift and capture +1.28 ps); 80,291 endpoints timed (1.0.1: +3.35 and +0.50 ps) | `make signoff`, run 31, a944503 |
 | Static IR drop, functional peak | 2.4% per rail in the workload's peak window (the specification's 3% at 1.25 times that peak) | 1.15% on VDD, 1.29% on VSS (9.06 mV) at sign-off, 71.46 mW in the peak window 2379.3 to 2605.6 ns (it counts the SRAMs' Liberty power and their stated powers, integration notes, Power); own check at 1.25 times the mode's peak: func 1.08% / 1.15% at 47.5 mW, shift 0.43% / 0.38%, capture 0.43% / 0.38% (SRAM powers as stated, typical-only models: estimates) | `make signoff`, run 31, a944503 |
 | Slew, port buffers | 0.32 ns at SS; a buffer at every port | electrical check passes after 17 port buffers, slew repair at global route and 3 SLVT drivers in the ECO | `make signoff`, run 31, a944503 |
-| Routed utilization and SLVT share | 56% of the core; at most 35% SLVT cells | 54.04% (standard cells 8,706 um2 with taps; 1.0.1: 55.94%); SLVT 13.00% (6,878 of 52,896 cells; 1.0.1: 11.04%) | `make targets`, run 31, a944503 |
+| Routed utilization and SLVT share | 55.5 to 56% of the core (1.2); at most 35% SLVT cells | 1.2 candidate: 55.64% (standard cells 8,705.6 um2 with taps), SLVT 12.48% (6,668 of 53,435 cells); release 1.1: 54.04%, SLVT 13.00% | `make targets` on run 35's final database, d6c1fa0; run 31, a944503 |
 | Scan shift and reset | every chain shifts; no control output unknown after reset | 16 chains, 931 shift cycles on the routed netlist; 24 control outputs known after reset on the RTL and on the routed netlist | `make scan-shift`, `make reset-x`, run 31, a944503 |
 | Hold cells at global route | at most 2,150, half of 1.0.1's 4,309 | 389 (register 134, scan input 42, SRAM input 213; 22.6 um2), for 378 endpoints under the 10 ps margin in the first round (1.0.1: 3,637); 128 s | run 31, a944503; 1.0.1: run 28 |
 | Hold cells in all | as few as the causes allow | 5,957: 5,568 after the tree (register 1,865, scan input 118, SRAM 3,585; 374.1 um2) and 389 at global route, against 13,865 in 1.0.1 (9,556 + 4,309; register 2,249, scan input 6,668, SRAM 4,948; 1,024.1 um2) | run 31, a944503; run 29 for 1.0.1 |
@@ -125,6 +163,7 @@ apply.
 | Detailed route | no violation | 0 router violations after five iterations (18,719, 1,946, 1,221, 61, 0; 1.0.1: seven, from 17,563); route stage 4,853 s (1.0.1: 7,067 s), detailed route 1 h 15 min on twelve threads, 31.6 GB at its peak; the ECO changes no wire | run 31, a944503 |
 | ECO timing against sign-off | worst setup and hold of each mode and corner within 1 ps of sign-off's | all 18 figures equal to 0.001 ps (`5_3_eco_timing.txt` against sign-off's figures) | run 31, a944503 |
 | Hot band above the density buffer | local utilization and the router's first iterations, before and after | 20 um squares at y 41 to 61 um, global route (`make util-map`): x 41 to 141 at 68.4, 74.9, 71.1, 76.5 and 68.3% in 1.0.1, 60.9, 67.7, 64.6, 67.4 and 60.0% in 1.1 (mean of the free area 39.1% and 36.5%); squares at 65% or more 9 and 3; first iterations 18,719 and 1,946 violations (1.0.1: 17,563 and 2,045); route stage 4,853 s (1.0.1: 7,067 s) | run 31, a944503; maps `runs/r28_util_grt.png`, `runs/r31_util_grt.png` |
+| 1.2 candidate against 1.1 (run 35 against run 31) | figures worse than 1.1's have their cause stated | cell area 8,624.67 against 8,614.55 um2 (+10.1, the 19 scan-link cells and 915 hold cells at global route, 786 of them at SRAM inputs, which macros was not read); sign-off's power 71.74 against 71.46 mW (not split by part in this run); hold cells 5,640 + 915 against 5,568 + 389 (register 2,602 / 1,999, scan input 156 / 160, SRAM 3,797 / 3,798); global-route wire 582,408 against 594,292 um, sign-off's 476,322 against 486,157 um; router 7 iterations (19,395 to 0) against 5 (18,719 to 0), route stage 6,602 against 4,853 s, cause not traced (markers not mapped) | runs 35 and 31 |
 
 Runs are recorded in `runs/`, one record for each run that decided something;
 `runs/index.rst` holds their table.
