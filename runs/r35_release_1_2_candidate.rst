@@ -109,7 +109,14 @@ A CI rehearsal of the same commit ran beside the run's synthesis, placement
 and tree on three pinned cores (18:37 to 18:58 UTC) and passed. The router
 took two more iterations than in run 31, whose markers were not mapped.
 
-``make targets`` on the final database passes its four checks: routed
+The own checks on the same database: the scan shift on the routed netlist
+passed (16 chains, 931 shift cycles), the reset simulation on the RTL
+passed, and the own IR check passed 7 of 7 at 1.25 times each mode's peak:
+func 1.30% on VDD and 1.29% on VSS (47.9 mW), shift 0.43% and 0.39%, capture
+0.44% and 0.39% (stated SRAM powers on typical-only models: estimates). Their
+fault tests had passed or were still running when this record was written,
+and the run had not ended. ``make targets``, run by hand on the final
+database, passes its four checks: routed
 utilization 55.64% (standard cells 8,705.6 um2 with taps, macros 9,081.0
 um2, core 31,965.2 um2), SLVT 12.48%, the die exactly 3:2 on the grids, and
 the 538-row outline would give 56.06%, over the band.
