@@ -120,28 +120,41 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 # eco
 # The stage (flow/eco.tcl) times the routed database on its extracted wires.
 # Port buffers, slew and hold were repaired before detailed routing, so the
-# stage repairs only what the detailed wires changed: threshold swaps on the
-# paths that fail setup (they keep every wire), then slew and hold, whose
-# cells need the router again on the nets that they touch. Margins in ps.
-# The hold rounds are off: in run 26 the router, run again after 53 hold
-# cells, went over the whole block once more (18,078 markers after its first
-# pass) and stopped with 489. That was its second call in the session, after
-# the first had stopped on DRT-1231 (run 34); the stage now stops there. The 4 endpoints that
-# the ECO's own session read at up to -2.4 ps at FF came from loading both
-# corners in one session; timed as sign-off times it, the routed database
-# meets hold in every mode at every corner (func FF +0.50 ps), so no hold
-# round is needed. The rounds still time in the ECO's own session, on the
-# flow's SDC.
-export ECO_HOLD_ROUNDS = 0
+# stage repairs only what the detailed wires changed: threshold swaps first
+# (they keep every wire), then a wire pass for what they leave: delay cells
+# for hold, split loads for slew, larger clock drivers for clock slew and
+# sizing for setup, legalised around locked cells and routed incrementally
+# by the router in a session of its own. On release 1.2's routed block (run
+# 35) the swaps left setup -10.5 ps on 5 endpoints, hold up to -8.9 ps on
+# 42 scan inputs, one 99-load net at 0.343 ns and two clock pins at 63.4 ps
+# at TT, each of which needs wires. Run 26's router went over the whole
+# block after 53 hold cells because it ran a second time in one session
+# after a first call had stopped on DRT-1231 (run 34), so each router call
+# now has its own session, and after DRT-1231 the named instances' nets lose
+# their wires and a new session routes again. Margins in ps: the hold slack
+# aimed at in every mode at every corner, and the setup slack kept.
+export ECO_WIRE_PASSES = 2
+export ECO_ROUTE_ATTEMPTS = 3
 export ECO_HOLD_MARGIN = 4
 export ECO_SETUP_RESERVE = 10
-# the specification's slew limit for the repair (ps), rounds of threshold
-# swap on the paths that fail setup, and passes of the resizer's setup repair
-# (sizing; it made no step in 20 minutes on run 16's 2,290 endpoints)
-export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
-export ECO_MAX_SLEW = 320
-export ECO_SETUP_PASSES = 0
+# passes of the resizer's setup repair by sizing alone (no buffers, no pin
+# swaps) in a wire pass, run only where setup fails after the swaps
+export ECO_SETUP_PASSES = 4
 export ECO_VT_ROUNDS = 4
+# A net over the slew target whose driver is SLVT has its loads split in
+# groups of at most ECO_SPLIT_LOADS, nearest together, each behind a new
+# buffer at the group's centre, where every load has ECO_SPLIT_DELAY ps of
+# setup room over the reserve.
+export ECO_SPLIT_CELL = BUFx6f_ASAP7_75t_SL
+export ECO_SPLIT_LOADS = 25
+export ECO_SPLIT_DELAY = 25
+# Register clock pins over the clock slew target (ps; the specification's
+# limit is 60 at TT) at these corners: the net's driver takes SLVT, and a
+# larger cell where it already is SLVT (from:to).
+export ECO_CLOCK_SLEW_CORNERS = tt
+export ECO_CLOCK_SLEW_TARGET = 58
+export ECO_CLOCK_UPSIZE = BUFx12_ASAP7_75t_SL:BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL:BUFx24_ASAP7_75t_SL \
+  ICGx1_ASAP7_75t_SL:ICGx2_ASAP7_75t_SL ICGx2_ASAP7_75t_SL:ICGx3_ASAP7_75t_SL ICGx3_ASAP7_75t_SL:ICGx4_ASAP7_75t_SL
 # The ECO times its database as sign-off does (flow/eco_timing.tcl): each
 # mode at each corner in a session of its own, on parasitics extracted with
 # the platform's via resistance, so many sessions side by side.

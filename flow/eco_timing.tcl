@@ -11,8 +11,15 @@
 # (ss, tt or ff), ECO_VT_MARGIN and ECO_SLEW_TARGET (ps) and writes
 # ECO_TIMING_OUT, lines of tab-separated words:
 #   worst MODE CORNER SETUP_PS HOLD_PS FAILING_SETUP FAILING_HOLD
-#   swap CELL why        a logic cell on a setup path under the margin, or
-#                        the driver of a pin over the slew target
+#   swap CELL why        a logic cell on a setup path under the margin, the
+#                        driver of a pin over the slew target, or the driver
+#                        of a register clock pin over the clock slew target
+#   hold PIN SLACK_PS    an endpoint under ECO_HOLD_MARGIN of hold slack
+#   slew PIN DRIVER      a pin over the slew target and its driving cell
+#   clock PIN SLEW_PS DRIVER
+#                        a register clock pin over ECO_CLOCK_SLEW_TARGET (ps)
+#                        at the corners in ECO_CLOCK_SLEW_CORNERS, and the
+#                        cell that drives its net
 set mode $::env(ECO_TIMING_MODE)
 set corner $::env(ECO_TIMING_CORNER)
 switch $corner {
@@ -87,21 +94,75 @@ report_check_types -max_slew -violators
 set slew_text [sta::redirect_string_end]
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $slew_text] {
   # the report prints bus bits without the escapes that the names keep
+  set port 0
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   }
   if {[llength $pin] == 0} {
     set pin [get_ports -quiet $name]
+    set port 1
   }
   if {[llength $pin] == 0} {
     error "eco timing: pin $name of the slew report not found"
   }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+  # a port's net goes by the port's name
+  if {$port} {
+    set net [get_nets -quiet [get_full_name $pin]]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] == 0} {
+    # an input port drives it
+    puts $out [join [list slew [get_full_name $pin] -] \t]
+  }
+  foreach driver $drivers {
     set inst [get_cells -of_objects $driver]
     if {[regexp {_ASAP7_75t_(L|R)$} [get_property $inst ref_name]]} {
       puts $out [join [list swap [get_full_name $inst] slew] \t]
     }
+    puts $out [join [list slew [get_full_name $pin] [get_full_name $inst]] \t]
+  }
+}
+
+# Endpoints under the hold margin, ports among them, with their slack.
+foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+               -group_path_count 10000000 -endpoint_path_count 1] {
+  puts $out [join [list hold [get_full_name [$end pin]] [format %.3f [expr {[$end slack] * 1e12}]]] \t]
+}
+
+# Register clock pins over the clock slew target at the corners that it
+# names: the driver of the pin's net takes SLVT (wires kept), and the line
+# names it for a larger cell where it already is SLVT.
+if {$corner in $::env(ECO_CLOCK_SLEW_CORNERS)} {
+  set target $::env(ECO_CLOCK_SLEW_TARGET)
+  set clock_pins 0
+  foreach pin [all_registers -clock_pins] {
+    incr clock_pins
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {$value eq "" || ![string is double -strict $value]} {
+        error "eco timing: no $property at [get_full_name $pin]"
+      }
+      set slew [expr {max($slew, $value)}]
+    }
+    if {$slew <= $target} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      error "eco timing: clock pin [get_full_name $pin] has [llength $drivers] drivers"
+    }
+    set inst [get_cells -of_objects [lindex $drivers 0]]
+    puts $out [join [list clock [get_full_name $pin] [format %.3f $slew] [get_full_name $inst]] \t]
+    if {[regexp {_ASAP7_75t_(L|R)$} [get_property $inst ref_name]]} {
+      puts $out [join [list swap [get_full_name $inst] clock_slew] \t]
+    }
+  }
+  if {$clock_pins == 0} {
+    error "eco timing: no register clock pins"
   }
 }
 puts $out end

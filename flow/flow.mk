@@ -180,7 +180,7 @@ tree-report:
 # detailed routing of the changed nets, fill, and the database that the final
 # stage reads (5_route.odb with 5_route.sdc).
 eco: route
-	$(call flow_stage,eco,$(addprefix $(flow_project)/flow/,eco.tcl eco_extract.tcl eco_timing.tcl hold_fix.tcl repair.tcl final_rc.tcl grt_pre.tcl) $(wildcard $(flow_project)/constraints/*),eco,route,run RUN_SCRIPT=$(flow_project)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco,5_route.odb,NUM_CORES=12 ECO_DB_IN=$(flow_results)/5_2_route.odb ECO_DB_OUT=$(flow_results)/5_route.odb)
+	$(call flow_stage,eco,$(addprefix $(flow_project)/flow/,eco.tcl eco_extract.tcl eco_timing.tcl eco_route.tcl hold_fix.tcl repair.tcl final_rc.tcl grt_pre.tcl) $(wildcard $(flow_project)/constraints/*),eco,route,run RUN_SCRIPT=$(flow_project)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco,5_route.odb,NUM_CORES=12 ECO_DB_IN=$(flow_results)/5_2_route.odb ECO_DB_OUT=$(flow_results)/5_route.odb)
 	@cp $(flow_results)/5_1_grt.sdc $(flow_results)/5_route.sdc
 
 # The causes of hold repair (flow/hold_causes.tcl and .py): every hold check
