@@ -245,4 +245,4 @@ On the whole machine the critical path is the flow to detailed placement
 check. The landing of 97c3888 ran `.ci/run` on a clean clone in 829 s (13.8
 minutes), inside the 20 minutes aimed at. On clean clones with an empty home
 folder, 30aea52 passed in 765 s (beside the first minutes of run 28) and
-36c3253 in 798 s. For release 1.1, a clean clone of 8187924 (the release commit a944503 with the causes and utilization records) passed in 1,031 s on three pinned cores beside run 31's detailed route; CI now also runs `hold-causes-test`. For the release 1.2 candidate, a clean clone of d6c1fa0 with an empty home folder passed in 1,255 s on three pinned cores beside run 35's synthesis, placement and tree; CI now also runs `congestion-map-test`.
+36c3253 in 798 s. For release 1.1, a clean clone of 8187924 (the release commit a944503 with the causes and utilization records) passed in 1,031 s on three pinned cores beside run 31's detailed route; CI now also runs `hold-causes-test`. For the release 1.2 candidate, a clean clone of d6c1fa0 with an empty home folder passed in 1,255 s on three pinned cores beside run 35's synthesis, placement and tree; CI now also runs `congestion-map-test`. A clean clone of 82eb7c6 (the ECO's wire pass) with an empty home folder passed in 1,805 s on three pinned cores beside run 36's synthesis, placement and tree.
