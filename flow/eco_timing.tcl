@@ -133,12 +133,18 @@ foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN
 }
 
 # Register clock pins over the clock slew target at the corners that it
-# names: the driver of the pin's net takes SLVT (wires kept), and the line
-# names it for a larger cell where it already is SLVT.
+# names (the SRAM macros' clock pins left out): the driver of the pin's net
+# takes SLVT (wires kept), and the line names it for a larger cell where it
+# already is SLVT.
 if {$corner in $::env(ECO_CLOCK_SLEW_CORNERS)} {
   set target $::env(ECO_CLOCK_SLEW_TARGET)
   set clock_pins 0
   foreach pin [all_registers -clock_pins] {
+    # the SRAM macros' clock pins are no register clock pins: sign-off
+    # counts 12,565 pins without them (run 35)
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     incr clock_pins
     set slew 0.0
     foreach property {slew_max_rise slew_max_fall} {
