@@ -33,10 +33,20 @@ block. The router ended at zero violations.
   threshold swaps, and hold up to -8.9 ps on scan inputs (42 endpoints at
   shift and capture FF, 2 to 4 in func).
 
-The slew and hold misses need cells that change wires on the routed block, and the ECO's hold
-rounds, which would route them incrementally, are off. `signoff/pending`
-lists all three with their figures and causes (run 35 record). The 1.2 target of
-the outline is not yet met by a signed-off run.
+Each of these misses needs cells that change wires on the routed block.
+The ECO stage now mends them in a wire pass after its threshold swaps
+(commit 82eb7c6): delay cells at the endpoints under 4 ps of hold in any
+mode at any corner, the loads of an over-slew net with an SLVT driver split
+over new buffers, a larger clock driver, and setup by sizing, routed
+incrementally by the router in a session of its own, then timed and swapped
+again in a second pass. Run 36, a whole `make signoff` of that commit on a
+clean clone with an empty build folder, reached the same routed block as run
+35; its first wire pass put in 169 delay cells, split the 99-load net over
+four buffers, upsized one clock driver and resized two cells for setup, and
+its incremental router session was still running when the session stopped,
+so run 36 gave no verdict (run 36 record). `signoff/pending` lists the three
+misses with run 35's figures. The 1.2 target of the outline is not yet met
+by a signed-off run.
 
 Release 1.1, the design and flow of commit a944503, stays the release. It
 passes the sign-off command (SIGNOFF PASS) and the project's own checks, but
@@ -125,11 +135,12 @@ with delay cells (5,568 in run 31); port buffers, slew repair at 0.32 ns,
 hold repair at SS and FF (389 cells) and 331 threshold swaps run after global
 route, so that the detailed router routes them once; the router converges to
 zero violations in five of its 21 allowed iterations; on the routed,
-extracted block the ECO changes no wire: it swaps cells to SLVT on paths
-within 1 ps of failing setup and on drivers of pins over 0.30 ns (28 cells in
-run 31), and fills.
+extracted block the ECO swaps cells to SLVT on paths within 1 ps of failing
+setup and on drivers of pins over 0.30 ns (28 cells in run 31, which changed
+no wire), and since 82eb7c6 mends what the swaps leave in a wire pass with
+an incremental route (run 36), then fills.
 
-Open items: the two sign-off misses of the release 1.2 candidate (above) and
+Open items: the three sign-off misses of the release 1.2 candidate (above) and
 the pick rate of overlapping quads, all in `signoff/pending`.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
