@@ -174,7 +174,7 @@ apply.
 | Detailed route | no violation | 0 router violations after five iterations (18,719, 1,946, 1,221, 61, 0; 1.0.1: seven, from 17,563); route stage 4,853 s (1.0.1: 7,067 s), detailed route 1 h 15 min on twelve threads, 31.6 GB at its peak; the ECO changes no wire | run 31, a944503 |
 | ECO timing against sign-off | worst setup and hold of each mode and corner within 1 ps of sign-off's | all 18 figures equal to 0.001 ps (`5_3_eco_timing.txt` against sign-off's figures) | run 31, a944503 |
 | Hot band above the density buffer | local utilization and the router's first iterations, before and after | 20 um squares at y 41 to 61 um, global route (`make util-map`): x 41 to 141 at 68.4, 74.9, 71.1, 76.5 and 68.3% in 1.0.1, 60.9, 67.7, 64.6, 67.4 and 60.0% in 1.1 (mean of the free area 39.1% and 36.5%); squares at 65% or more 9 and 3; first iterations 18,719 and 1,946 violations (1.0.1: 17,563 and 2,045); route stage 4,853 s (1.0.1: 7,067 s) | run 31, a944503; maps `runs/r28_util_grt.png`, `runs/r31_util_grt.png` |
-| 1.2 candidate against 1.1 (run 35 against run 31) | figures worse than 1.1's have their cause stated | cell area 8,624.67 against 8,614.55 um2 (+10.1, the 19 scan-link cells and 915 hold cells at global route, 786 of them at SRAM inputs, which macros was not read); sign-off's power 71.74 against 71.46 mW (not split by part in this run); hold cells 5,640 + 915 against 5,568 + 389 (register 2,602 / 1,999, scan input 156 / 160, SRAM 3,797 / 3,798); global-route wire 582,408 against 594,292 um, sign-off's 476,322 against 486,157 um; router 7 iterations (19,395 to 0) against 5 (18,719 to 0), route stage 6,602 against 4,853 s, cause not traced (markers not mapped) | runs 35 and 31 |
+| 1.2 candidate against 1.1 (run 35 against run 31) | figures worse than 1.1's have their cause stated | cell area 8,624.67 against 8,614.55 um2 (+10.1, the 19 scan-link cells and 915 hold cells at global route, 786 of them at SRAM inputs; on the trial build's identical global route, `flow/hold_cell_targets.py` traces 701 of the 915 to the write data of the eight tile banks, 85 to 138 a bank, and why the banks' write data needs more than in 1.1 was not traced); sign-off's power 71.74 against 71.46 mW (not split by part in this run); hold cells 5,640 + 915 against 5,568 + 389 (register 2,602 / 1,999, scan input 156 / 160, SRAM 3,797 / 3,798); global-route wire 582,408 against 594,292 um, sign-off's 476,322 against 486,157 um; router 7 iterations (19,395 to 0) against 5 (18,719 to 0), route stage 6,602 against 4,853 s, cause not traced (markers not mapped); run 36 routed the same block to the same markers in 11,117 s, so the stage's time also varies from machine to machine | runs 35 and 31 |
 
 Runs are recorded in `runs/`, one record for each run that decided something;
 `runs/index.rst` holds their table.
