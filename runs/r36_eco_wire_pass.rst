@@ -105,14 +105,38 @@ counts 12,565 register clock pins without them (run 35) and passed release
 1.1 with them. ``flow/eco_timing.tcl`` now leaves the macros' clock pins
 out; that change was made after this run began and is not in its commit.
 
-Router session
---------------
+Router sessions
+---------------
 
-The first router session on ``eco_wired_p1_1.odb`` ran incrementally: 597
-markers at 30% of its first iteration and 1,179 at 80% after 22 minutes,
-against a fresh route's 19,395 at the end of its first.
+The first router session on ``eco_wired_p1_1.odb`` (twelve threads) ran
+incrementally: 597 markers at 30% of its first iteration, 1,765 at its end
+after 29:05 minutes (a fresh route's first iteration ended at 19,395), and
+772 after its second (28:24). At 40% of its third iteration it stopped with
+DRT-1231 on ``u_back.u_window.g_entry[9].log2h_q[1]$_DFF_P_/SI``, after 4,225
+s in all. That flop is no hold endpoint of the pass, keeps its place and
+master, and no new cell stands within 1 um of it (read of
+``eco_wired_p1_1.odb``); like ``g_entry[28].row_q[48]/SE`` in runs 25 and 26,
+the pin lost its access point on a router call that had not touched it.
+
+As the stage now does, the first session took the wires of that flop's five
+nets, redid the global route incrementally, wrote ``eco_wired_p1_2.odb`` and
+started a second router session at 04:30 UTC. That session starts again from
+the pass's placement, so it needs about an hour to reach the point where the
+first one stopped; it was still in its first iteration when the session
+ended, and the run with it.
 
 What was not done
 -----------------
 
-See the closing section, written when the run stopped.
+- Run 36 gave no verdict: the stage's second router session, its second
+  pass, the final stage, the sign-off command and the own checks did not
+  run. ``signoff/pending`` keeps run 35's figures.
+- Whether the second router session clears DRT-1231 is not known. If the
+  pin loses its access point again, the third session will too, since each
+  starts from the same placement; a router stop cannot be resumed from its
+  partly routed state by this stage.
+- Why a pin that the pass did not touch loses its access point in the
+  router's third iteration was not found.
+- The incremental router took about 29 minutes an iteration on this block
+  (twelve threads), near a fresh route's, since each iteration still visits
+  the whole block.
