@@ -360,11 +360,11 @@ mode, unless the record says otherwise.
      - SIGNOFF FAIL: slack, clocks (2 clock pins at 63.4 ps, TT) and electrical (41 pins of one net over 0.32 ns); the outline is 2.9% smaller; no release (:doc:`r35_release_1_2_candidate`)
    * - 36
      - 82eb7c6 (the ECO's wire pass)
-     - whole sign-off from an empty build folder on a clean clone; stopped in the ECO's first router session by the session's end
+     - whole sign-off from an empty build folder on a clean clone; stopped in the ECO's second router session (the first ended on DRT-1231) by the session's end
      - -10.5 before the wire pass (as run 35); none read after it
      - -0.03 before the wire pass
      - -8.9 before the wire pass
      - 0
-     - 0 router violations after seven iterations (as run 35); 1,765 markers after the ECO router's first incremental iteration
+     - 0 router violations after seven iterations (as run 35); the ECO router: 1,765 and 772 markers, then DRT-1231 in its third iteration
      -
      - the first wire pass put in 169 delay cells, split net8311 over 4 buffers, upsized one clock driver and resized 2 cells for setup; no verdict; the SRAM clock pins were wrongly taken as register clock pins, fixed after the run began (:doc:`r36_eco_wire_pass`)

@@ -114,7 +114,7 @@ after 29:05 minutes (a fresh route's first iteration ended at 19,395), and
 772 after its second (28:24). At 40% of its third iteration it stopped with
 DRT-1231 on ``u_back.u_window.g_entry[9].log2h_q[1]$_DFF_P_/SI``, after 4,225
 s in all. That flop is no hold endpoint of the pass, keeps its place and
-master, and no new cell stands within 1 um of it (read of
+master, and no new cell stands in its row or the rows above and below within 1 um of it (read of
 ``eco_wired_p1_1.odb``); like ``g_entry[28].row_q[48]/SE`` in runs 25 and 26,
 the pin lost its access point on a router call that had not touched it.
 

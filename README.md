@@ -42,9 +42,12 @@ incrementally by the router in a session of its own, then timed and swapped
 again in a second pass. Run 36, a whole `make signoff` of that commit on a
 clean clone with an empty build folder, reached the same routed block as run
 35; its first wire pass put in 169 delay cells, split the 99-load net over
-four buffers, upsized one clock driver and resized two cells for setup, and
-its incremental router session was still running when the session stopped,
-so run 36 gave no verdict (run 36 record). `signoff/pending` lists the three
+four buffers, upsized one clock driver and resized two cells for setup. Its
+incremental router session ran two iterations (1,765 and 772 markers, about
+29 minutes each) and stopped in the third with DRT-1231 on a flop that the
+pass had not touched; the second router session that the stage then started
+was still running at the end of the session, so run 36 gave no verdict
+(run 36 record). `signoff/pending` lists the three
 misses with run 35's figures. The 1.2 target of the outline is not yet met
 by a signed-off run.
 
