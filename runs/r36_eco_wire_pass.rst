@@ -125,6 +125,16 @@ the pass's placement, so it needs about an hour to reach the point where the
 first one stopped; it was still in its first iteration when the session
 ended, and the run with it.
 
+A read for the next plan
+------------------------
+
+On the trial build's ``5_1_grt.odb`` (the same global route as runs 35 and
+36), with global-route parasitics at FF, ``net8311``'s 99 loads read at most
+297.5 ps, driven by ``place8312``, a BUFx10 at LVT then. Extracted after the
+detailed route they read 343 ps (run 35), 15% more, so the global route's
+slew repair at 0.32 ns left it alone; a 15% slew margin there would have
+taken it.
+
 What was not done
 -----------------
 
