@@ -135,6 +135,18 @@ detailed route they read 343 ps (run 35), 15% more, so the global route's
 slew repair at 0.32 ns left it alone; a 15% slew margin there would have
 taken it.
 
+On the same database, timed with the shift SDC alone at FF (global-route
+parasitics, on-chip variation, one corner in the session), run 35's worst
+shift hold endpoint, ``g_entry[0].cov_q[24]/SI`` from ``scan_in[1]``, read
++0.33 ps, and 143 endpoints read under 5 ps (152 under 10, 1,043 under 15).
+The global route's hold repair times the flow's SDC, where the scan inputs'
+budgets count from ``core_clk``'s mean arrival rather than each group's scan
+clock, and read these endpoints over its 10 ps margin. The shift misses
+therefore come mostly from the repair's SDC, not from the step from global
+route to extraction (0.33 to -8.88 ps on that endpoint). ``g_entry[20].row_q[6]/SI``
+from ``scan_in[5]``, a func miss in run 35 (-5.47 ps at SS), read +24.48 ps
+in this shift session.
+
 What was not done
 -----------------
 
