@@ -19,8 +19,15 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
 # budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
+# With interface_add_delay set to 1, the budgets add to those that the ports
+# already have (the flow's SDC, which holds the functional and test budgets
+# together).
+set ::interface_add_delay 0
 proc set_interface_delay {clock budget ports} {
   set outside [at_mean_arrival $clock]
+  if {$::interface_add_delay} {
+    lappend outside -add_delay
+  }
   set inputs [get_ports -quiet $ports -filter "direction == input"]
   set outputs [get_ports -quiet $ports -filter "direction == output"]
   if {[llength $inputs]} {

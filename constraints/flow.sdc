@@ -17,3 +17,13 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk_g*]
 # the group multiplexers pass either set, never both
 set_clock_groups -physically_exclusive -group {core_clk axi_clk} \
   -group {scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3}
+
+# The test modes' port budgets, against each group's clock, added to the
+# functional ones, so that the hold repairs see the ports' paths of shift and
+# capture too. Without them, run 36's global route read -7.6 ps of hold at FF
+# in shift alone (cmd_data[56] to u_front.u_decoder.port_data_q[56]) where
+# this SDC read none under 4 ps, and the ECO's timing on the extracted wires
+# read such paths failing in shift and capture at FF (run 36).
+set ::interface_add_delay 1
+source constraints/test_budgets.tcl
+set ::interface_add_delay 0

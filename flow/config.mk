@@ -70,10 +70,22 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export SCAN_ISOLATION_CELL = HB1xp67_ASAP7_75t_R
 export SCAN_ISOLATION_MARGIN = 50
 export MAX_SLEW = 320
+# the global route's slew repair aims this many percent under MAX_SLEW
+export GRT_SLEW_MARGIN = 15
+# setup slack (ps) that cell sizing aims at before the hold repair
+export GRT_SIZE_MARGIN = 20
 export GRT_HOLD_ROUNDS = 4
 export GRT_HOLD_MARGIN = 10
+# the hold margin (ps) of paths from input ports
+export GRT_PORT_HOLD_MARGIN = 30
 export GRT_SETUP_RESERVE = 15
 export GRT_VT_ROUNDS = 4
+# setup slack (ps) under which the threshold swaps take a path's cells
+export GRT_VT_MARGIN = 15
+# register clock pins over this slew (ps, global-route estimate, worst
+# corner) have their leaf driver replaced by this cell
+export GRT_CLOCK_SLEW_TARGET = 60
+export GRT_CLOCK_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 # The router's passes over the whole block take 25 to 53 minutes on twelve
 # threads and end with tens of violations after the fourth (runs 21 and 23);
 # later passes work only on what is left, for which no time has been
@@ -133,7 +145,14 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 # now has its own session, and after DRT-1231 the named instances' nets lose
 # their wires and a new session routes again. Margins in ps: the hold slack
 # aimed at in every mode at every corner, and the setup slack kept.
-export ECO_WIRE_PASSES = 2
+# The wire pass is off: in run 36 its incremental route took about 29
+# minutes an iteration on twelve threads, near a whole route's, and stopped
+# on DRT-1231 at a flop that it had not touched. Its fixes for run 35's
+# misses now run at global route (flow/grt_post.tcl): the test modes' port
+# budgets in the flow's SDC, a larger hold margin for paths from input
+# ports, a slew margin, setup sizing, swaps within a setup margin and larger
+# clock leaves. ECO_WIRE_PASSES = 1 or more turns it on again.
+export ECO_WIRE_PASSES = 0
 export ECO_ROUTE_ATTEMPTS = 3
 export ECO_HOLD_MARGIN = 4
 export ECO_SETUP_RESERVE = 10

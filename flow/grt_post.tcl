@@ -20,10 +20,14 @@ global_route -start_incremental
 # directly (17 ports at run 22's sign-off).
 repair_port_buffers grt $::env(PORT_BUFFER_CELL)
 
-# slew, capacitance and fanout at the specification's slew limit (ps)
+# slew, capacitance and fanout at the specification's slew limit (ps), with
+# a margin (percent) for the step from the global route's estimate to the
+# extracted wires: net8311 (a BUFx10 to 99 loads) read 297.5 ps at FF here
+# and 343 ps extracted in run 35, 15% more, so the repair at the bare limit
+# left it
 set_max_transition $::env(MAX_SLEW) [current_design]
 set start [clock seconds]
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 puts "grt: slew repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
 grt_reroute
@@ -35,12 +39,28 @@ detailed_placement
 grt_reroute
 repair_report grt "after scan-link isolation"
 
+# Setup by cell sizing alone (no buffers, no threshold swaps, no moves of
+# pins or clones), to a margin for the detailed wires: the window's
+# dependency paths, launched under a gated subtree about 93 ps after the
+# ungated registers that capture them, kept -10.5 ps at SS after the ECO had
+# swapped every cell on them to SLVT (run 35). Sizing comes before the hold
+# repair, which then sees the new cells.
+set start [clock seconds]
+repair_timing -setup -setup_margin $::env(GRT_SIZE_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
+puts "grt: setup sizing took [expr {[clock seconds] - $start}] s"
+detailed_placement
+grt_reroute
+repair_report grt "after setup sizing"
+
 # Hold for every mode at both corners, on the global route's parasitics. The
 # flow SDC holds the functional and scan clocks together with test_mode and
 # scan_en free, so its paths cover those of func, shift and capture. The
 # margin stands for the difference between global-route and extracted hold
 # slack (the floorplan document derives it).
+# Paths from input ports are held to a larger margin (hold_fix.tcl).
 set start [clock seconds]
+set hold_fix_port_margin $::env(GRT_PORT_HOLD_MARGIN)
 hold_fix_run $::env(GRT_HOLD_ROUNDS) $::env(GRT_HOLD_MARGIN) $::env(GRT_SETUP_RESERVE) \
   $hold_fix_menu grt_reroute grt_hold
 puts "grt: hold repair took [expr {[clock seconds] - $start}] s"
@@ -51,7 +71,15 @@ repair_report grt "after the hold repair"
 # their cells. The swaps come last because a buffer inserted after
 # replace_cell stops on EST-0104 (inconsistent parasitics state); the ECO
 # repairs any hold that they take.
-repair_vt_swap grt $::env(GRT_VT_ROUNDS) 0
+repair_vt_swap grt $::env(GRT_VT_ROUNDS) 0 $::env(GRT_VT_MARGIN)
+
+# Clock leaves: a leaf driver whose register clock pins read over the target
+# here takes a larger SLVT buffer. Run 35's quad leaf
+# (clkbuf_3_7__f_u_back.u_shader_if.quad_clk, a BUFx12 at LVT to 6 loads)
+# read 79.3 ps at SS on this estimate and 63.4 ps at TT extracted against
+# the specification's 60; the next leaf read 68.9 ps here and met it. A
+# replace_cell, like the swaps, comes after every inserted buffer.
+repair_clock_leaves grt $::env(GRT_CLOCK_SLEW_TARGET) $::env(GRT_CLOCK_LEAF_CELL)
 detailed_placement
 check_placement -verbose
 

@@ -11,8 +11,12 @@
 # need, the pin with the most room takes what fits. The SRAM write-data pins
 # are the case: their short path from the data register meets the long
 # select path at the last gate, so the delay goes on the data input of that
-# gate (run 14's clock-tree database). Endpoints that no pin has room for,
-# and output ports, are counted and left.
+# gate (run 14's clock-tree database). Endpoints that no pin has room for
+# are counted and left. At an output port the cells go in front of the cell
+# that drives it. Paths from input ports can be held to a larger margin
+# (hold_fix_port_margin, ps), since their hold slack fell most between the
+# global route and the ECO's timing on the extracted wires (run 36: 22 ps on
+# scan_in[5] to u_back.u_window.g_entry[20].row_q[6] in func at FF).
 #
 # hold_fix_run rounds margin reserve menu parasitics ?prefix?
 #   margin and reserve in the SDC's unit (ps); menu lists {cell fast slow},
@@ -34,21 +38,43 @@ set hold_fix_menu {
 }
 
 # hold slack under the margin at one corner: pin name -> slack (ps); the pin
-# objects go to the array hold_fix_pin
+# objects go to the array hold_fix_pin. A path that starts at an input port
+# is held to hold_fix_port_margin instead (when it is set and larger): its
+# slack is given less the difference, so that the need counts from the
+# larger margin.
 proc hold_fix_failing {corner margin} {
-  global hold_fix_pin
+  global hold_fix_pin hold_fix_port_margin
+  set port_margin $margin
+  if {[info exists hold_fix_port_margin] && $hold_fix_port_margin > $margin} {
+    set port_margin $hold_fix_port_margin
+  }
   set failing [dict create]
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $port_margin \
                   -group_path_count 1000000 -endpoint_path_count 1] {
     set pin [$path pin]
     set name [get_full_name $pin]
     set slack [expr {[$path slack] * 1e12}]
+    if {$port_margin > $margin} {
+      if {[hold_fix_from_port $path]} {
+        set slack [expr {$slack - ($port_margin - $margin)}]
+      }
+      if {$slack >= $margin} {
+        continue
+      }
+    }
     set hold_fix_pin($name) $pin
     if {![dict exists $failing $name] || $slack < [dict get $failing $name]} {
       dict set failing $name $slack
     }
   }
   return $failing
+}
+
+# whether a path starts at an input port (a port's name has no '/', an
+# instance pin's always has)
+proc hold_fix_from_port {path} {
+  set start [get_property $path startpoint]
+  return [expr {[string first / [get_full_name $start]] < 0}]
 }
 
 # worst setup slack through a pin (ps)
@@ -70,10 +96,18 @@ proc hold_fix_path_inputs {name corner} {
   }
   set pins [[$end path] pins]
   set inputs {}
+  set first 1
   foreach pin $pins {
+    # an output port ends the path: the delay cells go in front of the
+    # cell that drives it (the port buffer at global route)
     if {[get_property $pin is_port]} {
+      if {$first} {
+        set first 0
+        continue
+      }
       break
     }
+    set first 0
     set direction [get_property $pin direction]
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {$direction eq "output"} {
@@ -215,12 +249,7 @@ proc hold_fix_run {rounds margin reserve menu parasitics {prefix hold_fix}} {
     set shared 0
     set setup_bound 0
     set partial 0
-    set ports 0
     foreach name $names {
-      if {[get_property $hold_fix_pin($name) is_port]} {
-        incr ports
-        continue
-      }
       set need 0.0
       if {[dict exists $fast $name]} {
         set need [expr {$margin - [dict get $fast $name]}]
@@ -287,7 +316,7 @@ proc hold_fix_run {rounds margin reserve menu parasitics {prefix hold_fix}} {
       }
     }
     incr total $inserted
-    puts "hold_fix: round $round: $inserted cells at [dict size $chosen] pins ($shared endpoints share one), $partial endpoints in part for setup, $setup_bound without setup room, $ports ports left"
+    puts "hold_fix: round $round: $inserted cells at [dict size $chosen] pins ($shared endpoints share one), $partial endpoints in part for setup, $setup_bound without setup room"
     if {$inserted == 0} {
       break
     }

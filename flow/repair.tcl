@@ -68,11 +68,11 @@ proc repair_port_buffers {stage cell} {
 # four rounds (flops left out) took setup at SS from 3,138 failing endpoints
 # and -154.77 ns to 4 and -0.15 ns in 264 s, with 2,957 cells swapped; the
 # worst, -121.5 ps, ends at a clock-gate enable. Returns the number swapped.
-proc repair_vt_swap {stage rounds {flops 1}} {
+proc repair_vt_swap {stage rounds {flops 1} {margin 0}} {
   set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set cells [dict create]
-    foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+    foreach end [find_timing_paths -path_delay max -corner slow -slack_max $margin \
                    -group_path_count 100000 -endpoint_path_count 1] {
       # The path lists its pins from the endpoint back to the clock source
       # (read on run 25's routed database), so the walk stops at the
@@ -119,6 +119,49 @@ proc repair_vt_swap {stage rounds {flops 1}} {
   }
   puts "$stage: $swapped cells swapped to SLVT"
   return $swapped
+}
+
+# Clock leaves: every driver of register clock pins (the SRAM macros' clock
+# pins left out) whose pins read a slew over the target (ps, the worst of
+# the session's corners) takes the given cell, when it is a buffer. Returns
+# the number replaced.
+proc repair_clock_leaves {stage target cell} {
+  set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+  if {$lib_cell eq ""} {
+    error "$stage: no cell $cell"
+  }
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $target} {
+      continue
+    }
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set driver [get_cells -of_objects $other]
+        set name [get_full_name $driver]
+        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+          dict set drivers $name $slew
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {name slew} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^BUF} $master] || $master eq $cell} {
+      puts [format "%s: clock leaf %s (%s) at %.1f ps left" $stage $name $master $slew]
+      continue
+    }
+    replace_cell [get_cells $name] $lib_cell
+    puts [format "%s: clock leaf %s from %s to %s at %.1f ps" $stage $name $master $cell $slew]
+    incr count
+  }
+  puts "$stage: $count clock leaves replaced"
+  return $count
 }
 
 # the cell's name without its threshold suffix
