@@ -74,6 +74,7 @@ export MAX_SLEW = 320
 export GRT_SLEW_MARGIN = 15
 # setup slack (ps) that cell sizing aims at before the hold repair
 export GRT_SIZE_MARGIN = 20
+export GRT_SIZE_PASSES = 4
 export GRT_HOLD_ROUNDS = 4
 export GRT_HOLD_MARGIN = 10
 # the hold margin (ps) of paths from input ports

@@ -44,10 +44,13 @@ repair_report grt "after scan-link isolation"
 # dependency paths, launched under a gated subtree about 93 ps after the
 # ungated registers that capture them, kept -10.5 ps at SS after the ECO had
 # swapped every cell on them to SLVT (run 35). Sizing comes before the hold
-# repair, which then sees the new cells.
+# repair, which then sees the new cells. Without a bound on its passes the
+# resizer had not ended its first report line after 13 minutes on 427
+# endpoints (trial on run 36's tree), so it has as many passes as the ECO's.
 set start [clock seconds]
 repair_timing -setup -setup_margin $::env(GRT_SIZE_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
+  -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp \
+  -max_passes $::env(GRT_SIZE_PASSES)
 puts "grt: setup sizing took [expr {[clock seconds] - $start}] s"
 detailed_placement
 grt_reroute
