@@ -72,9 +72,6 @@ export SCAN_ISOLATION_MARGIN = 50
 export MAX_SLEW = 320
 # the global route's slew repair aims this many percent under MAX_SLEW
 export GRT_SLEW_MARGIN = 15
-# setup slack (ps) that cell sizing aims at before the hold repair
-export GRT_SIZE_MARGIN = 20
-export GRT_SIZE_PASSES = 4
 export GRT_HOLD_ROUNDS = 4
 export GRT_HOLD_MARGIN = 10
 # the hold margin (ps) of paths from input ports
@@ -151,8 +148,7 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_rc.tcl
 # on DRT-1231 at a flop that it had not touched. Its fixes for run 35's
 # misses now run at global route (flow/grt_post.tcl): the test modes' port
 # budgets in the flow's SDC, a larger hold margin for paths from input
-# ports, a slew margin, setup sizing, swaps within a setup margin and larger
-# clock leaves. ECO_WIRE_PASSES = 1 or more turns it on again.
+# ports, a slew margin, swaps within a setup margin and larger clock leaves. ECO_WIRE_PASSES = 1 or more turns it on again.
 export ECO_WIRE_PASSES = 0
 export ECO_ROUTE_ATTEMPTS = 3
 export ECO_HOLD_MARGIN = 4

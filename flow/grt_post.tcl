@@ -39,23 +39,6 @@ detailed_placement
 grt_reroute
 repair_report grt "after scan-link isolation"
 
-# Setup by cell sizing alone (no buffers, no threshold swaps, no moves of
-# pins or clones), to a margin for the detailed wires: the window's
-# dependency paths, launched under a gated subtree about 93 ps after the
-# ungated registers that capture them, kept -10.5 ps at SS after the ECO had
-# swapped every cell on them to SLVT (run 35). Sizing comes before the hold
-# repair, which then sees the new cells. Without a bound on its passes the
-# resizer had not ended its first report line after 13 minutes on 427
-# endpoints (trial on run 36's tree), so it has as many passes as the ECO's.
-set start [clock seconds]
-repair_timing -setup -setup_margin $::env(GRT_SIZE_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp \
-  -max_passes $::env(GRT_SIZE_PASSES)
-puts "grt: setup sizing took [expr {[clock seconds] - $start}] s"
-detailed_placement
-grt_reroute
-repair_report grt "after setup sizing"
-
 # Hold for every mode at both corners, on the global route's parasitics. The
 # flow SDC holds the functional and scan clocks together with test_mode and
 # scan_en free, so its paths cover those of func, shift and capture. The
@@ -74,6 +57,11 @@ repair_report grt "after the hold repair"
 # their cells. The swaps come last because a buffer inserted after
 # replace_cell stops on EST-0104 (inconsistent parasitics state); the ECO
 # repairs any hold that they take.
+# They take every path within GRT_VT_MARGIN of failing, for the step to the
+# detailed wires. The resizer's setup repair by sizing alone was tried here
+# first, on run 36's tree, and was still in its first pass after 20 minutes
+# (with four passes at most), recomputing delays after each move, so the
+# stage does not size for setup.
 repair_vt_swap grt $::env(GRT_VT_ROUNDS) 0 $::env(GRT_VT_MARGIN)
 
 # Clock leaves: a leaf driver whose register clock pins read over the target
