@@ -78,7 +78,9 @@ foreach end [find_timing_paths -path_delay max -slack_max $::env(ECO_VT_MARGIN) 
       }
       continue
     }
-    if {[regexp {_ASAP7_75t_(L|R)$} $master]} {
+    # hold delay cells keep their threshold (flow/repair.tcl, repair_delay_cell)
+    set delay_cell [expr {[regexp {^HB} $master] || [regexp {^(hold_fix|grt_hold|eco_hold)_[0-9]+_[0-9]*$} [get_full_name $inst]]}]
+    if {!$delay_cell && [regexp {_ASAP7_75t_(L|R)$} $master]} {
       puts $out [join [list swap [get_full_name $inst] [expr {$path_failing ? "setup" : "margin"}]] \t]
     }
     if {$launch} {

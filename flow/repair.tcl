@@ -95,6 +95,13 @@ proc repair_vt_swap {stage rounds {flops 1} {margin 0}} {
           }
           continue
         }
+        # Hold delay cells keep their threshold: with a margin of 15 ps the
+        # swaps took the hold repair's cells on port paths to SLVT and left
+        # 22 endpoints at up to -26.1 ps of hold at FF (trial on run 36's
+        # tree).
+        if {[repair_delay_cell [get_full_name $inst] $master]} {
+          continue
+        }
         if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base]} {
           continue
         }
@@ -162,6 +169,13 @@ proc repair_clock_leaves {stage target cell} {
   }
   puts "$stage: $count clock leaves replaced"
   return $count
+}
+
+# whether an instance is a hold delay cell: an HB cell, or a cell that the
+# hold repairs named (hold_fix.tcl's prefixes and the ECO's, with the
+# serial that insert_buffer appends)
+proc repair_delay_cell {name master} {
+  return [expr {[regexp {^HB} $master] || [regexp {^(hold_fix|grt_hold|eco_hold)_[0-9]+_[0-9]*$} $name]}]
 }
 
 # the cell's name without its threshold suffix
