@@ -80,6 +80,8 @@ export GRT_SETUP_RESERVE = 15
 export GRT_VT_ROUNDS = 4
 # setup slack (ps) under which the threshold swaps take a path's cells
 export GRT_VT_MARGIN = 15
+# hold slack (ps) under which a cell keeps its threshold in those swaps
+export GRT_VT_HOLD_GUARD = 20
 # register clock pins over this slew (ps, global-route estimate, worst
 # corner) have their leaf driver replaced by this cell
 export GRT_CLOCK_SLEW_TARGET = 60

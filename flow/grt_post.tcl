@@ -62,7 +62,9 @@ repair_report grt "after the hold repair"
 # first, on run 36's tree, and was still in its first pass after 20 minutes
 # (with four passes at most), recomputing delays after each move, so the
 # stage does not size for setup.
-repair_vt_swap grt $::env(GRT_VT_ROUNDS) 0 $::env(GRT_VT_MARGIN)
+# A cell that carries a path under GRT_VT_HOLD_GUARD of hold slack keeps
+# its threshold (repair.tcl).
+repair_vt_swap grt $::env(GRT_VT_ROUNDS) 0 $::env(GRT_VT_MARGIN) $::env(GRT_VT_HOLD_GUARD)
 
 # Clock leaves: a leaf driver whose register clock pins read over the target
 # here takes a larger SLVT buffer. Run 35's quad leaf

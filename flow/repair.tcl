@@ -68,8 +68,9 @@ proc repair_port_buffers {stage cell} {
 # four rounds (flops left out) took setup at SS from 3,138 failing endpoints
 # and -154.77 ns to 4 and -0.15 ns in 264 s, with 2,957 cells swapped; the
 # worst, -121.5 ps, ends at a clock-gate enable. Returns the number swapped.
-proc repair_vt_swap {stage rounds {flops 1} {margin 0}} {
+proc repair_vt_swap {stage rounds {flops 1} {margin 0} {hold_guard ""}} {
   set swapped 0
+  set guarded 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set cells [dict create]
     foreach end [find_timing_paths -path_delay max -corner slow -slack_max $margin \
@@ -111,6 +112,21 @@ proc repair_vt_swap {stage rounds {flops 1} {margin 0}} {
         }
       }
     }
+    # With a hold guard (ps), a cell whose output carries a path under that
+    # much hold slack keeps its threshold: run 37's 700 swaps within 15 ps
+    # left g_bank[0]'s wd_in[40] from row_colour[40] at -4.25 ps of hold at
+    # FF on the global route (func SDC), after the hold repair had taken
+    # every endpoint over 10 ps. The guard reads hold slack only after the
+    # walk, since a hold query in the walk updates the timing and leaves the
+    # walk's paths empty (a trial stopped on "invalid command name NULL").
+    if {$hold_guard ne ""} {
+      foreach name [dict keys $cells] {
+        if {[repair_hold_under [get_cells $name] $hold_guard]} {
+          dict unset cells $name
+          incr guarded
+        }
+      }
+    }
     if {[dict size $cells] == 0} {
       break
     }
@@ -124,7 +140,7 @@ proc repair_vt_swap {stage rounds {flops 1} {margin 0}} {
     }
     repair_report $stage "after threshold swap round $round ([dict size $cells] cells)"
   }
-  puts "$stage: $swapped cells swapped to SLVT"
+  puts "$stage: $swapped cells swapped to SLVT, $guarded kept for hold"
   return $swapped
 }
 
@@ -169,6 +185,17 @@ proc repair_clock_leaves {stage target cell} {
   }
   puts "$stage: $count clock leaves replaced"
   return $count
+}
+
+# whether any output of an instance carries a path under the hold slack (ps)
+proc repair_hold_under {inst limit} {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set hold [get_property $pin slack_min]
+    if {$hold ne "" && $hold ne "INF" && $hold < $limit} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # whether an instance is a hold delay cell: an HB cell, or a cell that the
