@@ -368,3 +368,13 @@ mode, unless the record says otherwise.
      - 0 router violations after seven iterations (as run 35); the ECO router: 1,765 and 772 markers, then DRT-1231 in its third iteration
      -
      - the first wire pass put in 169 delay cells, split net8311 over 4 buffers, upsized one clock driver and resized 2 cells for setup; no verdict; the SRAM clock pins were wrongly taken as register clock pins, fixed after the run began (:doc:`r36_eco_wire_pass`)
+   * - 37
+     - f2d906a
+     - ECO, sign-off (see record)
+     - -7.4 (ECO, after its swaps)
+     - -0.007
+     - -2.45 (shift FF); -2.03 (func FF)
+     - 0
+     - 0 router violations after six iterations (19,476 to 0)
+     -
+     - the test modes' port budgets in the flow's SDC and the global route's repairs take run 35's shift and port hold misses and its clock-leaf slew; the global route's swaps after its hold repair cost the tile banks' write data hold, which 060a7f3's hold guard keeps at +10.01 ps on the same tree (:doc:`r37_release_1_2`)

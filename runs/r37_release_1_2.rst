@@ -117,3 +117,23 @@ second: 609 cells swapped and 91 kept; after the last global route setup
 with the func SDC alone at FF the worst hold is +10.01 ps (run 37: -4.25
 ps on ``g_bank[0]`` ``wd_in[40]``). The guard is in the flow since this
 trial; run 37 ran without it.
+
+Route and ECO
+-------------
+
+- Router: 19,476, 2,254, 1,423, 65, then 1 partway through the fifth
+  iteration and 0 after the sixth; route stage 10,515 s (run 35: 6,602 s
+  for seven iterations; this machine's iterations took 20 to 30 minutes).
+- ECO, timed as sign-off times it, before its swaps: func SS setup -30.50
+  ps on 46 endpoints; hold func FF -2.03 ps on 4, shift and capture FF
+  -2.45 ps on 1 and TT -0.97 ps on 1; no clock pin over 58 ps at TT; 40
+  pins over 300 ps of slew, all loads of one net driven by ``place8382``.
+  Run 35 at the same point: -34.6 ps on 38 for setup and hold down to
+  -8.88 ps on 44 endpoints.
+- Four rounds of swaps (7, 7, then 4 and 4 cells) took func SS setup to
+  -7.43 ps on 1 endpoint. The wire pass is off, so the hold misses stay:
+  ``g_bank[0]`` ``wd_in[40]`` -2.03 ps, ``wd_in[16]`` -0.47, ``g_bank[4]``
+  ``ce_in`` -0.35 and ``wd_in[31]`` -0.17 ps (func FF), the paths that the
+  global route's probe had read at -4.25, +2.59, +1.57 and (under 20 ps)
+  before the hold guard; and ``u_front.u_decoder.skid_data_q[12]/SI``
+  -2.45 ps (shift and capture FF), -0.97 ps at TT.

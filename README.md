@@ -17,14 +17,14 @@ layout-picture` in run 31.
 
 ## Status
 
-Main holds the release 1.2 candidate (commit d6c1fa0): the same RTL,
-testbench and limits as release 1.1 on a 3:2 outline 2.9% smaller, 220.32 x
-146.88 um (540 core rows), sized so that the routed block fills 55.5% to 56%
-of its core (floorplan document, Outline). Its first whole run, run 35 (one
-`make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone with an empty
-build folder, from 18:37 UTC on 2026-12-23), did not pass the sign-off
-command: SIGNOFF FAIL, 25 checks passed and three failed on the routed
-block. The router ended at zero violations.
+Main holds the release 1.2 candidate: the same RTL, testbench and limits as
+release 1.1 on a 3:2 outline 2.9% smaller, 220.32 x 146.88 um (540 core
+rows), sized so that the routed block fills 55.5% to 56% of its core
+(floorplan document, Outline). Its first whole run, run 35 (commit d6c1fa0,
+one `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone with an
+empty build folder, from 18:37 UTC on 2026-12-23), did not pass the
+sign-off command: SIGNOFF FAIL, 25 checks passed and three failed on the
+routed block. The router ended at zero violations.
 
 - `electrical`: slew over 0.32 ns on 41 pins at FF (0.343 ns at worst), all
   loads of one 99-load net in the density fetch;
@@ -33,22 +33,28 @@ block. The router ended at zero violations.
   threshold swaps, and hold up to -8.9 ps on scan inputs (42 endpoints at
   shift and capture FF, 2 to 4 in func).
 
-Each of these misses needs cells that change wires on the routed block.
-The ECO stage now mends them in a wire pass after its threshold swaps
-(commit 82eb7c6): delay cells at the endpoints under 4 ps of hold in any
-mode at any corner, the loads of an over-slew net with an SLVT driver split
-over new buffers, a larger clock driver, and setup by sizing, routed
-incrementally by the router in a session of its own, then timed and swapped
-again in a second pass. Run 36, a whole `make signoff` of that commit on a
-clean clone with an empty build folder, reached the same routed block as run
-35; its first wire pass put in 169 delay cells, split the 99-load net over
-four buffers, upsized one clock driver and resized two cells for setup. Its
-incremental router session ran two iterations (1,765 and 772 markers, about
-29 minutes each) and stopped in the third with DRT-1231 on a flop that the
-pass had not touched; the second router session that the stage then started
-was still running at the end of the session, so run 36 gave no verdict
-(run 36 record). `signoff/pending` lists the three
-misses with run 35's figures. The 1.2 target of the outline is not yet met
+Each of these misses needed cells that change wires on the routed block.
+Run 36 tried to add them after routing, with an ECO wire pass and an
+incremental route, and gave no verdict: the incremental router took about as
+long as a whole route and stopped on DRT-1231 (run 36 record). The fixes
+now run at global route, before the detailed router, and the wire pass is
+off (run 37 record): the flow's SDC carries the test modes' port budgets,
+paths from input ports are held to 30 ps, output ports get delay cells,
+the slew repair aims 15% under the limit, the threshold swaps take paths
+within 15 ps of failing setup and leave hold delay cells alone, and clock
+leaves over 60 ps are upsized. Run 37, a whole `make signoff` of commit
+f2d906a on a clean clone with an empty build folder (from 07:04 UTC on
+2026-12-24), routed to zero violations, and its ECO, timed as sign-off
+times it, left setup -7.43 ps on 1 endpoint at func SS and hold -2.03 ps on
+4 tile-bank write inputs at func FF and -2.45 ps on one scan input at shift
+and capture FF (-34.6 ps on 38 and -8.9 ps on 42 in run 35), with no clock
+pin over 58 ps at TT and 40 pins over the ECO's 300 ps slew target on one
+net. RUN37_VERDICT The write-data misses come from the global route's
+threshold swaps, which run after its hold repair: since commit 060a7f3 the
+swaps keep cells on paths under 20 ps of hold, and on run 37's tree the
+global route then reads func hold at FF at +10.01 ps where run 37 read
+-4.25 ps (run 37 record; not yet a whole run). `signoff/pending` lists the
+misses with run 37's figures. The 1.2 target of the outline is not yet met
 by a signed-off run.
 
 Release 1.1, the design and flow of commit a944503, stays the release. It
@@ -96,6 +102,17 @@ three floorplans at global route, run 35 is its whole run):
 - The hand-off timing models are written without the inputs' driving cell
   and compared with the block (run 32); the ECO stops after DRT-1231 in
   place of routing again in the same session (run 34).
+- Run 35's misses are taken before the detailed router (run 37 record): the
+  flow's SDC adds the test modes' port budgets, against each group's scan
+  clock, to the functional ones, so that the tree's and the global route's
+  hold repairs see the ports' paths of shift and capture; the global
+  route's hold repair holds paths from input ports to 30 ps and puts delay
+  cells in front of output ports' buffers; its slew repair aims 15% under
+  0.32 ns; its threshold swaps take paths within 15 ps of failing setup,
+  leave hold delay cells alone and, since 060a7f3, cells on paths under 20
+  ps of hold; register clock pins over 60 ps there get a BUFx16f SLVT
+  leaf. The ECO's wire pass is off (its incremental route took about as
+  long as a whole route in run 36).
 
 What changed since release 1.0.1 (30aea52, run 28): the hold buffering is
 taken back at its causes, with the RTL, the outline and the limits unchanged.
@@ -140,11 +157,12 @@ route, so that the detailed router routes them once; the router converges to
 zero violations in five of its 21 allowed iterations; on the routed,
 extracted block the ECO swaps cells to SLVT on paths within 1 ps of failing
 setup and on drivers of pins over 0.30 ns (28 cells in run 31, which changed
-no wire), and since 82eb7c6 mends what the swaps leave in a wire pass with
-an incremental route (run 36), then fills.
+no wire), then fills. A wire pass for what the swaps leave, with an
+incremental route (82eb7c6, run 36), is off since run 37.
 
-Open items: the three sign-off misses of the release 1.2 candidate (above) and
-the pick rate of overlapping quads, all in `signoff/pending`.
+Open items: the sign-off misses of the release 1.2 candidate (above, run
+37's figures) and the pick rate of overlapping quads, all in
+`signoff/pending`.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -259,4 +277,4 @@ On the whole machine the critical path is the flow to detailed placement
 check. The landing of 97c3888 ran `.ci/run` on a clean clone in 829 s (13.8
 minutes), inside the 20 minutes aimed at. On clean clones with an empty home
 folder, 30aea52 passed in 765 s (beside the first minutes of run 28) and
-36c3253 in 798 s. For release 1.1, a clean clone of 8187924 (the release commit a944503 with the causes and utilization records) passed in 1,031 s on three pinned cores beside run 31's detailed route; CI now also runs `hold-causes-test`. For the release 1.2 candidate, a clean clone of d6c1fa0 with an empty home folder passed in 1,255 s on three pinned cores beside run 35's synthesis, placement and tree; CI now also runs `congestion-map-test`. A clean clone of 82eb7c6 (the ECO's wire pass) with an empty home folder passed in 1,805 s on three pinned cores beside run 36's synthesis, placement and tree.
+36c3253 in 798 s. For release 1.1, a clean clone of 8187924 (the release commit a944503 with the causes and utilization records) passed in 1,031 s on three pinned cores beside run 31's detailed route; CI now also runs `hold-causes-test`. For the release 1.2 candidate, a clean clone of d6c1fa0 with an empty home folder passed in 1,255 s on three pinned cores beside run 35's synthesis, placement and tree; CI now also runs `congestion-map-test`. A clean clone of 82eb7c6 (the ECO's wire pass) with an empty home folder passed in 1,805 s on three pinned cores beside run 36's synthesis, placement and tree. A clean clone of 6da56a5 (the test modes' port budgets in the flow's SDC) with an empty home folder passed in 2,195 s on three pinned cores beside a trial of the global route and run 37's first start; the later commits change only files that CI does not run (the global route's and the ECO's scripts and their configuration sections), records and documents.
