@@ -137,3 +137,29 @@ Route and ECO
   global route's probe had read at -4.25, +2.59, +1.57 and (under 20 ps)
   before the hold guard; and ``u_front.u_decoder.skid_data_q[12]/SI``
   -2.45 ps (shift and capture FF), -0.97 ps at TT.
+
+Pictures
+--------
+
+``runs/r37_layout_units.png`` is run 37's final DEF drawn by ``make
+layout-picture``; ``runs/r37_util_grt.png`` is ``make util-map`` on its
+``5_1_grt.odb``: 56,146 standard cells, 8,713 um2 over the 22,884 um2
+outside the macros (mean 38.1%), 4 squares of 20 um at 65% or more, the
+highest 72.1% at x 81 to 101, y 141 to 161 um (between the result stores
+at the north edge), then 69.6% and 69.5% in the band above the density
+buffer (y 41 to 61 um).
+
+Verdict
+-------
+
+``SIGNOFF FAIL vrs_slice (not signed off): 25 passed; failed: clocks; open:
+slack, electrical``. Clocks passed 36 of 37 items and failed only because
+its pending row had nothing left to cover; the row is removed. Slack:
+setup func SS -7.432 ps on 1 endpoint (``g_entry[21].parity_q`` to
+``g_entry[46].row_q[27]``), hold func FF -2.033 ps on 4, shift and capture
+FF -2.453 ps and TT -0.970 ps on ``skid_data_q[12]/SI`` from
+``scan_in[1]``: the ECO's figures to the picosecond. Electrical: slew over
+0.32 ns on 32 pins at FF in each mode, worst 0.3334 ns (``_74488_/A``).
+Sign-off's figures: cell area 8,632.12 um2, power 71.70 mW, wire 479,306
+um. The run was stopped after the verdict, at the session's end: the own
+checks, ``--release``, ``make views`` and ``make reports`` did not run.

@@ -49,7 +49,7 @@ times it, left setup -7.43 ps on 1 endpoint at func SS and hold -2.03 ps on
 4 tile-bank write inputs at func FF and -2.45 ps on one scan input at shift
 and capture FF (-34.6 ps on 38 and -8.9 ps on 42 in run 35), with no clock
 pin over 58 ps at TT and 40 pins over the ECO's 300 ps slew target on one
-net. RUN37_VERDICT The write-data misses come from the global route's
+net. The command gave SIGNOFF FAIL: slack and electrical stay open (slew 0.3334 ns on 32 pins of one net at FF), and clocks passed every item, failing only on its pending row, which is now removed. The write-data misses come from the global route's
 threshold swaps, which run after its hold repair: since commit 060a7f3 the
 swaps keep cells on paths under 20 ps of hold, and on run 37's tree the
 global route then reads func hold at FF at +10.01 ps where run 37 read
