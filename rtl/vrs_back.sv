@@ -221,10 +221,13 @@ module vrs_back #(
     .store_last        (store_last)
   );
 
-  // a lone return is picked in the cycle after its write and reaches the banks six edges after arrival
+  // a lone return is picked in the cycle after its write and reaches the banks
+  // six edges after arrival; the samples compared must all come from outside a
+  // core reset, which clears the write and drops the return
   writeback_latency : assert property (
     @(posedge clk_g[1]) disable iff (!rst_n)
-    !($past(store_write, 5) && $past(pick_go, 4) && $past(eligible, 4) == (WINDOW_DEPTH'(1) << $past(store_write_tag, 5))) || write_cycle
+    !$past(rst_n, 1) || !$past(rst_n, 2) || !$past(rst_n, 3) || !$past(rst_n, 4) || !$past(rst_n, 5)
+    || !($past(store_write, 5) && $past(pick_go, 4) && $past(eligible, 4) == (WINDOW_DEPTH'(1) << $past(store_write_tag, 5))) || write_cycle
   );
 
 endmodule

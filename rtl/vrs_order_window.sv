@@ -130,11 +130,19 @@ module vrs_order_window #(
   end
 
   // returns
+  // A return counts only for a quad that was allocated before the edge at
+  // which the return was captured. The allocation of that same edge has
+  // already set busy, so its tag is held for one cycle and masked here: a
+  // return on it is on a tag that is not waiting, and is dropped.
   logic [63:0] issued_wide;
   logic        ret_hit;
+  logic        alloc_q;
+  logic [5:0]  alloc_tag_q;
+  logic        alloc_same_edge;
 
   assign issued_wide = 64'(busy & ~returned);
-  assign ret_hit = ret_arrived & issued_wide[ret_arrived_tag];
+  assign alloc_same_edge = alloc_q & (alloc_tag_q == ret_arrived_tag);
+  assign ret_hit = ret_arrived & issued_wide[ret_arrived_tag] & ~alloc_same_edge;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_write_decode
     assign write_onehot[i] = ret_hit & (ret_arrived_tag == 6'(i));
@@ -225,6 +233,7 @@ module vrs_order_window #(
     if (!rst_n) begin
       busy <= '0;
       returned <= '0;
+      alloc_q <= 1'b0;
       ready_q <= '0;
       pick_valid_q <= 1'b0;
       picked_class_q <= '0;
@@ -232,6 +241,7 @@ module vrs_order_window #(
       end_seen <= '0;
     end else begin
       busy <= (busy & ~grant) | alloc_onehot;
+      alloc_q <= quad_send;
       returned <= (returned & ~grant) | write_onehot;
       ready_q <= ready_next;
       pick_valid_q <= |grant;
@@ -248,6 +258,11 @@ module vrs_order_window #(
         end_seen[aq_parity] <= 1'b1;
       end
     end
+  end
+
+  // the tag allocated at the last edge, read only while alloc_q is set
+  always_ff @(posedge clk_g[1]) begin
+    alloc_tag_q <= quad_tag;
   end
 
   // pick register holds the tag, the payload is muxed in the next stage
@@ -328,9 +343,10 @@ module vrs_order_window #(
 
   // the latency check in vrs_back starts from the cycle after the write, so a
   // return with an empty row must be ready by then
+  // (the sample of the cycle before must come from outside a reset)
   return_ready : assert property (
     @(posedge clk_g[1]) disable iff (!rst_n)
-    ($past(write_onehot & row_empty) & ~ready_q) == '0
+    !$past(rst_n) || ($past(write_onehot & row_empty) & ~ready_q) == '0
   );
 
   // Entries are split over the scan groups in ranges, more of them to the
