@@ -143,7 +143,8 @@ the reset falls in the first cycle in which the slice is ready.
 A run passes when its last line is ``BENCH PASS``. Every failure prints a line
 starting ``BENCH FAIL`` with the time, the core cycle and the expected and seen
 values, and the run stops after eight failures (``+max_errors=N`` changes
-this).
+this). A failed assertion of the RTL stops the simulation at once, so that run
+ends without ``BENCH PASS``.
 
 Runs
 ----
@@ -184,8 +185,11 @@ Each run is one entry of the bench's plusargs in ``design.json`` and reads
      - A core reset with the cluster holding half of a bin's quads and the next
        map's burst stopped after two beats, a second one with store-out at beat
        256 and the next bin's quads held, then a full 2x1 bin and an uncleared
-       bin after it.
-     - Old beats of the interrupted burst never reach a later map
+       bin after it. Then five short resets 0 to 4 cycles after a return, each
+       followed by a cleared bin, and a full 2x2 bin and an uncleared bin after
+       the last (see Returns across a reset).
+     - Old beats of the interrupted burst never reach a later map. Every short
+       reset falls at its planned cycle with three quads held.
    * - ``axi_reset``
      - Seven bins. An AXI reset is placed in each map's fetch: after beat 2,
        after beat 3, and 0, 1, 2, 3 and 5 AXI cycles after beat 4.
@@ -445,6 +449,30 @@ is then read a second time after the handshake.
 After each core reset the first command and stamp are offered from the first
 cycle in which the slice is ready. After each AXI reset ``axi_arready`` is high
 from the first AXI cycle.
+
+Returns across a reset
+----------------------
+
+After an idle reset, the ``core_reset`` run cuts a return's writeback short
+with five core resets. The segment before each of them holds a cleared bin of
+mixed sizes and then a bin of one fully covered 1x1 stamp, which is held until
+the cleared bin has streamed out. Its four quads therefore take tags 0 to 3.
+The cluster returns the first quad two cycles after the last one is sent and
+holds the other three. ``core_rst_n`` falls 0, 1, 2, 3 or 4 cycles after the
+falling edge at which the return was driven, so its first low rising edge
+comes that many cycles after the return's arrival edge. It stays low for
+three rising edges, the shortest reset allowed (Graciosa-VRS interface, Reset
+and credits). The cleared bin of the next segment then checks the initial
+credits, the quads and the store-out after the reset. The last segment, after
+the reset at 4 cycles, holds a full 2x2 bin and an uncleared bin.
+
+The RTL's writeback assertions compare samples from up to five cycles back,
+and the reset must not trip them. A latency assertion that compares a write
+and a pick sampled before the reset with the cleared pipeline after it fails
+about two cycles after the release of the resets at 0 and 1 cycles.
+
+Sign-off allows a bench twelve runs, so this case is part of the
+``core_reset`` run rather than a run of its own.
 
 Test mode
 ---------

@@ -276,6 +276,19 @@ def core_reset():
     run.bin(commands, stamps, run.add_map(texels(255)),
             [(DrawState(1, 0), full_rows(run))], clear=True, colour=run.colour())
     mixed_bin(run, commands, stamps, clear=False)
+
+    # a checked bin, then four quads of which the first returns before a short reset
+    flat = run.add_map(texels(255))
+    for _ in range(5):
+        commands, stamps = run.segment()
+        mixed_bin(run, commands, stamps)
+        first = run.bin(commands, stamps, flat, [(DrawState(0, 0), [stamp_at(run, 0xFFFF)])])
+        run.hold(HOLD_STAMP, first[1], AFTER_STORE, 0, 8)
+        run.scripted_return(1, 0, ANCHOR_BIN_SENT, 2)
+    commands, stamps = run.segment()
+    run.bin(commands, stamps, flat, [(DrawState(1, 1), full_rows(run))],
+            clear=True, colour=run.colour())
+    mixed_bin(run, commands, stamps, clear=False)
     return run
 
 

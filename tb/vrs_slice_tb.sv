@@ -245,6 +245,10 @@ module vrs_slice_tb;
   task automatic assert_core_reset(int length, int cluster_skew);
     @(negedge core_step_clk);
     #0.1;
+    begin_core_reset(length, cluster_skew);
+  endtask
+
+  task automatic begin_core_reset(int length, int cluster_skew);
     core_rst_n = 1'b0;
     shader_in_reset = 1'b1;
     core_edges_in_reset = 0;

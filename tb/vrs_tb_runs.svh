@@ -3,6 +3,7 @@
   int max_cycles = 120000;
   int seg_skews[3] = '{-8, 5, -3};
   int short_reset_delays[9] = '{0, 1, 2, 0, 1, 2, 0, 1, 2};
+  int return_reset_offsets[5] = '{0, 1, 2, 3, 4};
 
   task automatic configure();
     case (test_name)
@@ -116,6 +117,28 @@
     test_mode = 1'b1;
     scan_running = 1'b1;
     $display("test mode from %0.3f ns, core cycle %0d: group clocks at %0.3f ns", $realtime, cycle, scan_period);
+  endtask
+
+  // The return is driven at a falling edge and captured at the next rising
+  // edge, so a reset driven low offset falling edges later is first sampled
+  // low offset cycles after the return's arrival edge.
+  task automatic reset_after_return(int offset);
+    int probe = seg_bin_first[seg] + 1;
+    int first = bin_last_quad[probe] - bin_quads[probe] + 1;
+    int sent;
+    hold_bin = 1;
+    while (!return_cycle_of.exists(first)) wait_cycles(1);
+    sent = return_cycle_of[first];
+    if (offset > 0) wait_cycles(offset);
+    report_reset();
+    $display("short core reset %0d cycles after the arrival edge of the return of tag %0d, %0d quads held",
+             cycle - sent, last_returned_tag, pool.size());
+    if (cycle != sent + offset || pool.size() != bin_quads[probe] - 1) begin
+      fail($sformatf("core reset planned %0d cycles after a return with %0d quads held, placed %0d cycles after it with %0d",
+                     offset, bin_quads[probe] - 1, cycle - sent, pool.size()));
+    end
+    hold_bin = -1;
+    begin_core_reset(3, 0);
   endtask
 
   task automatic report_reset();
@@ -291,6 +314,14 @@
         hold_bin = -1;
         store_stall_percent = 0;
         assert_core_reset(16, -4);
+        wait_segment_done();
+        report_reset();
+
+        // resets of three edges just after the first return of a bin whose
+        // other quads are held, each followed by a checked bin
+        wait_cycles(64);
+        assert_core_reset(16, 0);
+        foreach (return_reset_offsets[i]) reset_after_return(return_reset_offsets[i]);
         wait_segment_done();
         report_reset();
       end
