@@ -204,11 +204,16 @@ Each run is one entry of the bench's plusargs in ``design.json`` and reads
      -
    * - ``credit_skew``
      - Four resets with the cluster released 8, -8, 5 and -3 cycles from the
-       slice, each followed by a fully covered 1x1 bin without clear.
+       slice, each followed by a fully covered 1x1 bin without clear. Then a
+       reset after which the cluster gives quad credits one at a time, and four
+       cleared bins of one quad each, three of them with a stray return on the
+       tag of the waiting quad (see Stray returns at allocation).
      - The slice sends exactly 16 quads on the 16 initial credits while the
        cluster gives none back, the cluster holds eight return credits when
        idle, and the remaining 496 quads leave within 520 cycles of the
-       credits being given back
+       credits being given back. Each single-credit quad leaves on tag 0 at the
+       cycle that the first of the four bins measured, and every stray's
+       credit is back before the quad's own return.
    * - ``ordering``
      - Ten groups of three quads of sizes 1x1, 2x2 and 4x4 on one origin,
        returned newest first; 48 primitives on one stamp with returns after
@@ -471,8 +476,35 @@ and the reset must not trip them. A latency assertion that compares a write
 and a pick sampled before the reset with the cleared pipeline after it fails
 about two cycles after the release of the resets at 0 and 1 cycles.
 
-Sign-off allows a bench twelve runs, so this case is part of the
-``core_reset`` run rather than a run of its own.
+Stray returns at allocation
+---------------------------
+
+A return whose tag is not waiting is dropped with its credit given back
+(Graciosa-VRS interface, Shaded returns). A tag waits from the cycle in which
+its quad is on ``quad_valid``, and allocation and ``quad_valid`` are registered
+at the same edge, so a return captured at that edge belongs to no quad. The
+last segment of the ``credit_skew`` run places stray returns around that edge.
+
+After the reset that starts the segment, the cluster holds back its initial
+quad credits. The segment holds four cleared bins, each of one stamp with
+coverage 0x0033 (one 1x1 quad), and each bin's stamp is held until the bin
+before has streamed out. Once the bin's stamp has been taken, its map read and
+64 more cycles have passed, the cluster gives one quad credit. The quad has
+been waiting at allocation for it and takes tag 0, since the window is empty.
+The first bin measures the cycles from that credit to the quad on
+``quad_valid``. In the other three bins a stray return on tag 0 is driven 3, 2
+and 1 cycles before the quad is on ``quad_valid``, taken from that count, and
+the run fails if the quad then leaves in another cycle or with another tag. The
+stray at 1 cycle is captured at the edge that allocates tag 0. The cluster
+returns each quad 40 cycles after it is sent. Stray data differs from the
+shader data, so the store-out check finds the stray's fragments if the slice
+took it for the quad's return, and the cluster must hold all eight return
+credits in the cycle before the quad's own return. A window that takes a return
+captured at its tag's allocation edge as the quad's own streams out the stray's
+fragments in the bin with the stray at 1 cycle.
+
+Sign-off allows a bench twelve runs, so both cases are segments of existing
+runs rather than runs of their own.
 
 Test mode
 ---------
@@ -717,8 +749,9 @@ Limits
 ------
 
 The eight-edge writeback latency is held by the RTL assertions, not by the
-testbench. Exact tags are checked only in the same-cycle pick bins, and
-elsewhere only the bounds of the Allocation check apply. Whether the core side
+testbench. Exact tags are checked only in the same-cycle pick bins and the
+single-credit bins of the ``credit_skew`` run, and elsewhere only the bounds of
+the Allocation check apply. Whether the core side
 has seen the fetch acknowledge when the AXI reset after a taken read address is
 asserted cannot be seen at the ports. The order of pointer clears in the FIFO
 flush handshake cannot be shown with the equal synchronizer delays of

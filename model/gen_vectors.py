@@ -352,6 +352,16 @@ def credit_skew():
         commands, stamps = run.segment()
         run.bin(commands, stamps, run.add_map(texels(255)),
                 [(DrawState(0, 0), full_rows(run))])
+
+    # one quad a bin, each on a single credit and returned 40 cycles after it leaves
+    commands, stamps = run.segment()
+    flat = run.add_map(texels(255))
+    for index in range(4):
+        first = run.bin(commands, stamps, flat, [(DrawState(0, 0), [stamp_at(run, 0x0033)])],
+                        clear=True, colour=run.colour())
+        if index > 0:
+            run.hold(HOLD_STAMP, first[1], AFTER_STORE, index - 1, 8)
+        run.scripted_return(index, 0, ANCHOR_SENT, 40)
     return run
 
 

@@ -4,6 +4,7 @@
   int seg_skews[3] = '{-8, 5, -3};
   int short_reset_delays[9] = '{0, 1, 2, 0, 1, 2, 0, 1, 2};
   int return_reset_offsets[5] = '{0, 1, 2, 3, 4};
+  int stray_leads[3] = '{3, 2, 1};
 
   task automatic configure();
     case (test_name)
@@ -139,6 +140,57 @@
     end
     hold_bin = -1;
     begin_core_reset(3, 0);
+  endtask
+
+  // The bin's only quad waits at allocation for a single credit and takes tag
+  // 0 of the empty window. A stray on tag 0 goes lead cycles before the quad
+  // leaves, by the credit to quad cycles that the first bin measured.
+  task automatic single_credit(int index, int lead, inout int latency);
+    int bin = seg_bin_first[seg] + index;
+    int stamp = seg_stamp_first[seg] + index;
+    int quad = seg_quad_first[seg] + index;
+    int credit;
+    int sent;
+    int tag;
+    int strays_before = strays;
+
+    while (!(stamp_taken_cycle.exists(stamp) && ret_credits == RETURN_CREDITS
+             && (fetch_bin > bin + 1 || (fetch_bin == bin + 1 && !burst_active)))) begin
+      wait_cycles(1);
+    end
+    wait_cycles(64);
+    credit = cycle + 1;
+    hand_credit = 1'b1;
+    if (lead > 0) begin
+      if (lead > latency) fail($sformatf("a stray %0d cycles before the quad would come before its credit", lead));
+      placed_stray_cycle = credit + latency - lead;
+      placed_stray_tag = 0;
+    end
+
+    while (!quad_sent_cycle.exists(quad)) wait_cycles(1);
+    sent = quad_sent_cycle[quad];
+    tag = -1;
+    for (int t = 0; t < 64; t++) if (held[t] && held_quad[t] == quad) tag = t;
+    if (lead == 0) latency = sent - hand_credit_cycle;
+    if (lead > 0) begin
+      $display("bin %0d: quad sent %0d cycles after its credit with tag %0d, a stray return on tag 0 %0d cycles before it",
+               local_bin(bin), sent - hand_credit_cycle, tag, sent - placed_stray_cycle);
+    end else begin
+      $display("bin %0d: quad sent %0d cycles after its credit with tag %0d", local_bin(bin), sent - hand_credit_cycle, tag);
+    end
+    if (hand_credit_cycle != credit || sent - credit != latency || tag != 0 || strays != strays_before + (lead > 0)) begin
+      fail($sformatf("bin %0d: quad with tag %0d sent %0d cycles after a credit in cycle %0d and %0d strays, where tag 0 %0d cycles after cycle %0d and %0d were planned",
+                     local_bin(bin), tag, sent - hand_credit_cycle, hand_credit_cycle, strays - strays_before,
+                     latency, credit, lead > 0));
+    end
+
+    // the stray's credit is back before the quad's own return
+    while (cycle < sent + 39) wait_cycles(1);
+    if (lead > 0 && ret_credits != RETURN_CREDITS) begin
+      fail($sformatf("bin %0d: cluster holds %0d return credits %0d cycles after a stray return",
+                     local_bin(bin), ret_credits, cycle - placed_stray_cycle));
+    end
+    while (!last_beat_cycle.exists(bin)) wait_cycles(1);
   endtask
 
   task automatic report_reset();
@@ -284,6 +336,7 @@
   initial begin : scenario
     string path;
     logic [31:0] address;
+    int latency;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 8;
     if ($value$plusargs("seed=%d", seed)) path = $sformatf("tb/vectors/%s_%0d.txt", test_name, seed);
@@ -376,6 +429,14 @@
           wait_segment_done();
           check_credit_throughput();
         end
+
+        // quad credits one at a time, strays on the tag of the waiting quad
+        assert_core_reset(16, 0);
+        credits_by_hand = 1'b1;
+        single_credit(0, 0, latency);
+        foreach (stray_leads[i]) single_credit(i + 1, stray_leads[i], latency);
+        credits_by_hand = 1'b0;
+        wait_segment_done();
       end
       default: wait_segment_done();
     endcase

@@ -50,6 +50,13 @@
   int strays = 0;
   int last_returned_tag = 0;
 
+  // single quad credits and placed strays
+  bit credits_by_hand = 1'b0;
+  bit hand_credit = 1'b0;
+  int hand_credit_cycle = -1;
+  int placed_stray_cycle = -1;
+  int placed_stray_tag = 0;
+
   function automatic logic [63:0] mix64(logic [63:0] value);
     logic [63:0] z;
     z = value + 64'h9E3779B97F4A7C15;
@@ -336,6 +343,10 @@
   task automatic send_stray();
     int tag = last_returned_tag;
     while (held[tag]) tag = int'(next_random() % 64);
+    send_stray_on(tag);
+  endtask
+
+  task automatic send_stray_on(int tag);
     ret_valid = 1'b1;
     ret_tag = 6'(tag);
     ret_data = {4{64'hBAD0_0BAD_BAD0_0BAD}} ^ {192'b0, 32'(cycle), 32'(tag)};
@@ -348,6 +359,11 @@
     int index;
     ret_valid = 1'b0;
     if (!monitoring || shader_in_reset) return;
+    if (cycle == placed_stray_cycle) begin
+      if (ret_credits == 0) fail($sformatf("no return credit for the stray return placed on tag %0d", placed_stray_tag));
+      else send_stray_on(placed_stray_tag);
+      return;
+    end
     if (stray_period > 0) begin
       if (stray_phase == 0 && next_random() % stray_period == 0) begin
         stray_phase = 1;
@@ -370,7 +386,14 @@
   task automatic drive_quad_credit();
     quad_credit = 1'b0;
     if (shader_in_reset) return;
-    if (initial_quad_credits > 0) begin
+    if (credits_by_hand) begin
+      if (hand_credit && initial_quad_credits > 0 && cycle >= shader_release_cycle + 16) begin
+        quad_credit = 1'b1;
+        hand_credit = 1'b0;
+        hand_credit_cycle = cycle;
+        initial_quad_credits--;
+      end
+    end else if (initial_quad_credits > 0) begin
       if (cycle >= shader_release_cycle + 16 + initial_credit_delay) begin
         quad_credit = 1'b1;
         initial_quad_credits--;
