@@ -248,12 +248,10 @@ Graciosa-VRS interface (Reset and credits) and the Graciosa-VRS specification
      - A transfer accepted before the synchronized reset reaches the port
        logic (at most three cycles) is lost with the domain's state
    * - Release
-     - The synchronized core reset ends two core cycles after
-       ``core_rst_n`` rises. ``cmd_ready`` and ``stamp_ready`` rise within
-       four cycles of that.
-   * - Return credits
-     - Eight pulses on ``ret_credit`` in consecutive cycles, the first 16
-       cycles after the synchronized core reset ends
+     - The end of the synchronized core reset and the cycles after it in which
+       the ready ports rise, quad credits start to count and the eight initial
+       return credits are pulsed are given in the Graciosa-VRS interface
+       (Reset and credits)
    * - Shader cluster
      - Reset by ``core_rst_n`` with the slice. Its release must lie within
        eight core cycles of the slice's, before or after, and it sends its

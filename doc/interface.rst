@@ -3,7 +3,7 @@ Graciosa-VRS interface
 
 This document gives everything that is visible at the ports of ``vrs_slice``
 and the rules that a neighbour or a testbench must follow. The behaviour behind
-the ports is in the specification (``doc/spec.rst``), which this document
+the ports is in the Graciosa-VRS specification, which this document
 follows in its terms.
 
 Ports
@@ -272,7 +272,8 @@ A stamp is a 4x4-pixel block of one primitive in one bin.
    * - [25]
      - Last stamp of the bin
    * - [47:26]
-     - Primitive identifier, passed to the shader unchanged
+     - Primitive identifier, the same on every stamp of a primitive, passed
+       to the shader unchanged
 
 The stamp stream and the command stream must agree. Every draw-state packet of a
 bin is matched by exactly one stamp with the first-of-draw bit, in the same
@@ -323,7 +324,9 @@ A return carries the four fragments of one quad. Fragment ``2 * fy + fx`` is in
 ``ret_data[64 * f + 63 : 64 * f]``, RGBA16F with R in the low 16 bits. The slice
 does not interpret the colour. The data of an uncovered fragment is ignored.
 Returns may come in any order. A return whose tag is not waiting for its return
-is dropped, and its credit is still given back.
+is dropped, and its credit is still given back, in the same cycle as for a
+return that is written. A tag is waiting from the cycle in which its quad is on
+``quad_valid`` until its return.
 
 The shader cluster sends a return only while it holds a return credit. The
 slice gives a credit back with a pulse on ``ret_credit`` in the cycle after it
@@ -363,12 +366,17 @@ Reset and credits
        ``ret_credit`` and ``store_valid`` are low, and stay low while the reset
        is asserted. Bins, quads, returns and store-out in flight are dropped.
        The quad credit counter is cleared. The AXI side finishes the outstanding
-       burst with ``axi_rready`` high and drops its beats.
+       burst with ``axi_rready`` high and drops its beats. A fetch requested
+       before the reset can still start its burst up to the second rising edge
+       of ``axi_clk`` after the third core edge that samples ``core_rst_n``
+       low, and that burst is finished and dropped in the same way.
    * - ``core_rst_n`` released
-     - Two core cycles later the synchronized reset ends. ``cmd_ready`` and
-       ``stamp_ready`` rise within four cycles of that. Quad credits count from
-       the first cycle after it. The eight initial return credits are pulsed on
-       ``ret_credit`` in eight consecutive cycles, the first 16 cycles after it.
+     - The synchronized reset ends at the second rising edge of ``core_clk``
+       that samples ``core_rst_n`` high. The first cycle after it ends at the
+       next rising edge. ``cmd_ready`` and ``stamp_ready`` are high from the
+       second cycle after it, and a quad credit counts from the first. The
+       eight initial return credits are pulsed on ``ret_credit`` in eight
+       consecutive cycles, the first in the 16th cycle after it.
    * - ``axi_rst_n`` low
      - Within three AXI cycles ``axi_arvalid`` and ``axi_rready`` are low. The
        core side drops the beats of an interrupted map.

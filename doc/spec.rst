@@ -7,11 +7,9 @@ coarse quads at the rate that the bin's fragment-density map and the draw state
 choose, sends them to the shader cluster, takes the shaded quads back in any
 order, and writes their fragments into an on-block tile memory in API order for
 overlapping pixels. At bin end the tile memory is streamed to the resolve unit.
-The block is one flat level in ASAP7 at 1.1 GHz with eleven SRAM macros. It
-passes the sign-off command and the project's own checks but is not signed off,
-because the pick rate of overlapping quads (Ordering window) stays listed as a
-miss. The ports and packet formats are in the interface document
-(``doc/interface.rst``).
+The block is one flat level in ASAP7 at 1.1 GHz with eleven SRAM macros. Its
+sign-off status is stated in the project's README (Status). The ports and packet
+formats are in the Graciosa-VRS interface document.
 
 Bin geometry and coarse sizes
 -----------------------------
@@ -233,7 +231,9 @@ not compared. The hits form the new entry's dependency row. An entry picked in
 the same cycle is left out of the row.
 
 A return writes the shaded data to the result store and marks the entry
-returned. A return on a tag that is not issued is dropped.
+returned. A return is matched only to an entry issued before the edge that
+captured it, so a return on a tag that is not waiting (interface document,
+Shaded returns) is dropped, the tag allocated at that same edge included.
 
 The ready bit is a register, loaded at every edge. It is set for an entry
 that is returned after the edge and whose dependency row was zero in the cycle
@@ -376,6 +376,9 @@ Throughput figures
 The bound on ``drain_cycles`` is 256 write cycles, eight edges of latency and
 eight cycles to start store-out.
 
+The window sends one quad a cycle up to a shader latency of
+``WINDOW_DEPTH - 4`` cycles from ``quad_valid`` to ``ret_valid``.
+
 Resets
 ------
 
@@ -403,10 +406,10 @@ the request, and on that drop the other side drops the acknowledge. Neither side
 uses the FIFO until the handshake has ended and the synchronized pointers are
 equal. A reset of both domains runs the same handshake from both sides.
 
-The shader cluster is reset with the slice. Credit counters start at zero. The
-slice pulses its eight initial return credits from the 16th cycle after its
-synchronized reset ends, and the cluster's reset must end within eight cycles
-of the slice's.
+The shader cluster is reset with the slice, and credit counters start at zero.
+The end of the synchronized reset, the initial return credits and the window
+for the cluster's release are given in the interface document (Reset and
+credits).
 
 Clocks, modes and scan
 ----------------------
