@@ -11,24 +11,11 @@ are on the south edge. What the ports carry and the order of events at them are
 given in the Graciosa-VRS interface document. This document gives what the top
 level must provide around the block.
 
-This document describes the release 1.2 candidate (commit d6c1fa0) on the
-540-row outline. Its whole run (run 35) gave SIGNOFF FAIL on setup and hold,
-clock-pin slew and the slew of one net, so it is not released; the outline,
-pins and bump plan of release 1.1 are in this document at commit a944503, and
-the figures below that name run 31 are release 1.1's.
-
-Release 1.1 (commit a944503) passes the sign-off command and the project's
-own checks, but the block is not signed off, because one miss remains on the
-pending list: the pick rate of overlapping quads (Deviations). The release run
-(run 31) built it from an empty build folder on a clean clone, without moving
-the checkout, and gave SIGNOFF PASS for vrs_slice in func, shift and capture
-at SS, TT and FF; the project's own checks passed on the same database.
-Release 1.1 has the outline, pins, grid, RTL and constraints of release 1.0.1
-(30aea52, run 28), with the scan chains ordered again after the clock tree
-(Scan), each SRAM's clock tap chosen from its own timing, and 5,957 hold
-delay cells in place of 13,865. Release 1.0 (0445818, run 26) had 1.0.1's
-layout; 1.0.1 corrected its shift constraints (Modes and test controls) and
-the ECO's timing.
+This document describes the block on the 540-row outline above. The sign-off
+status of the block and of each release is stated in the project's README
+(Status). A figure below names the run that made it. Figures from run 31 are
+those of release 1.1, whose outline, pins and bump plan are in this document
+at commit a944503.
 
 Pins
 ----
