@@ -7,9 +7,20 @@ write_db $::env(RESULTS_DIR)/5_1_grt_plain.odb
 estimate_parasitics -global_routing
 repair_report grt "global route"
 
-# changed nets are routed again between the steps
-proc grt_reroute {} {
+# Changed nets are routed again between the steps. An incremental route that
+# ends with overflow keeps no routes at all (EST-0005 on the next estimate,
+# after the slew repair's 53 buffers), so every net is then routed again with
+# the stage's own congestion iterations.
+proc grt_end_incremental {} {
   global_route -end_incremental -allow_congestion
+  if {![grt::have_routes]} {
+    puts "grt: the incremental route left overflow, so every net is routed again"
+    global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+}
+
+proc grt_reroute {} {
+  grt_end_incremental
   global_route -start_incremental
   estimate_parasitics -global_routing
 }
@@ -78,6 +89,6 @@ check_placement -verbose
 
 # cells inserted since the floorplan have no supply connection
 global_connect
-global_route -end_incremental -allow_congestion
+grt_end_incremental
 estimate_parasitics -global_routing
 repair_report grt "after the repairs"
