@@ -7,12 +7,14 @@ write_db $::env(RESULTS_DIR)/5_1_grt_plain.odb
 estimate_parasitics -global_routing
 repair_report grt "global route"
 
-# Changed nets are routed again between the steps. An incremental route that
-# ends with overflow keeps no routes at all (EST-0005 on the next estimate,
-# after the slew repair's 53 buffers), so every net is then routed again with
-# the stage's own congestion iterations.
+# Changed nets are routed again between the steps. An incremental route can
+# end with overflow (after the slew repair's 53 buffers on the mended RTL's
+# first try), and the router then counts its routes as missing unless the
+# next command allows congestion too, so every net is routed again with the
+# stage's congestion iterations, and the incremental session allows it.
 proc grt_end_incremental {} {
   global_route -end_incremental -allow_congestion
+  grt::set_allow_congestion 0
   if {![grt::have_routes]} {
     puts "grt: the incremental route left overflow, so every net is routed again"
     global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -21,10 +23,11 @@ proc grt_end_incremental {} {
 
 proc grt_reroute {} {
   grt_end_incremental
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
-global_route -start_incremental
+
+global_route -start_incremental -allow_congestion
 
 # Ports, after the chains are stitched: the flow's buffer_ports ran before
 # placement, so scan_in and scan_out met their flops and test-mode gates
