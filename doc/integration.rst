@@ -23,10 +23,10 @@ Pins
 Pins are placed by interface along the die edges, on M4 and M6 on the west and
 east edges and on M5 and M7 on the north and south edges, at least 2 um from the
 corners and from the macros (Graciosa-VRS floorplan, Pins). The table gives the
-span of each interface along its edge, from the placed database of the
-release 1.2 commit d6c1fa0 (run 35) on the 540-row outline. Positions are pin centres in um from the die's
-lower-left corner, y on the west and east edges and x on the north and south
-edges.
+span of each interface along its edge, from the placed database of commit
+013dd80 (run 38) on the 540-row outline. Positions are pin centres in um from
+the die's lower-left corner, y on the west and east edges and x on the north
+and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -40,63 +40,63 @@ edges.
    * - ``cmd_``
      - west
      - 66 (65, 1)
-     - M4 (39), M6 (27)
-     - 75.948
-     - 92.748
+     - M4 (66)
+     - 75.468
+     - 82.380
    * - ``stamp_``
      - west
      - 50 (49, 1)
-     - M4 (40), M6 (10)
-     - 28.432
-     - 47.916
+     - M4 (47), M6 (3)
+     - 43.788
+     - 51.984
    * - ``quad_``
      - north
      - 66 (1, 65)
-     - M5 (62), M7 (4)
-     - 18.064
+     - M5 (57), M7 (9)
+     - 15.120
      - 32.364
    * - ``ret_``
      - north
      - 264 (263, 1)
      - M5 (149), M7 (115)
-     - 69.904
-     - 100.524
+     - 70.032
+     - 104.076
    * - ``store_``
      - east
      - 259 (1, 258)
-     - M4 (148), M6 (111)
-     - 50.508
-     - 83.344
+     - M4 (140), M6 (119)
+     - 52.140
+     - 92.364
    * - ``axi_``
      - south
      - 180 (133, 47)
-     - M5 (122), M7 (58)
+     - M5 (104), M7 (76)
      - 10.956
      - 70.860
    * - Clocks (``core_clk``, ``axi_clk``, ``scan_clk_g0`` to ``scan_clk_g3``)
      - south
      - 6 (6, 0)
-     - M7 (6)
-     - 84.368
-     - 85.008
+     - M5 (6)
+     - 80.652
+     - 81.228
    * - Resets (``core_rst_n``, ``axi_rst_n``)
      - south
      - 2 (2, 0)
-     - M5 (1), M7 (1)
-     - 73.548
-     - 109.968
+     - M5 (2)
+     - 73.356
+     - 73.740
    * - Scan (``scan_in``, ``scan_out``, ``scan_en``)
      - south
      - 33 (17, 16)
-     - M5 (28), M7 (5)
+     - M5 (26), M7 (7)
      - 72.972
-     - 117.804
+     - 93.584
    * - ``test_mode``
      - south
      - 1 (1, 0)
-     - M7 (1)
-     - 83.984
-     - 83.984
+     - M5 (1)
+     - 74.700
+     - 74.700
 
 The pin placer orders the pins of an interface to suit the placement, not by
 bit index, so the bits of a bus are not in order along the edge. The position
