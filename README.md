@@ -229,7 +229,7 @@ writes no check of its own where `signoff` has one.
 | `make ci` | The test command: lint, the model's tests, the vector check, `signoff` lock, design, bench, coverage and mutants, the flow through detailed placement with the chains stitched, the placement check in func, shift and capture (no unconstrained endpoint or port, no constraint that matches nothing, fixed macros inside the core, every supply pin connected, a connected power grid), the floorplan check (outline, utilization, keep-outs, channels, pin sides, macro orientation, routing layers, scan flops, the sixteen chains and the group counts), both checks on planted faults, and `signoff run --early` on the placed database |
 | `make model` | The ordering-window model check (outside CI, about three minutes) |
 | `make vectors` | Regenerates the testbench vectors from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes. `cts` builds the trees, balances the core-clock groups, gives each SRAM the clock tap with most hold that keeps 50 ps of setup at its inputs, orders the scan chains by the tree (`flow/scan_order.tcl`), repairs setup and repairs hold with delay cells (`flow/hold_fix.tcl`, 10 ps margin, six rounds); `route` is global routing, then port buffers, slew repair at 0.32 ns, hold repair on global-route parasitics at SS and FF and threshold swaps on failing setup paths (`flow/grt_post.tcl`), then the detailed router on twelve threads (at most 21 iterations); `eco` times the routed block on its extracted wires in each mode at each corner as sign-off does (`flow/eco_timing.tcl`, nine sessions side by side), swaps cells on setup paths under a 1 ps margin and drivers of pins over 0.30 ns to SLVT (no wire changes) round by round, then mends what the swaps leave in a wire pass (delay cells at endpoints under 4 ps of hold in any mode at any corner, the loads of a net over 0.30 ns whose driver is already SLVT split over new buffers, a larger clock driver for register clock pins over 58 ps at TT, setup by sizing), legalised around locked cells and routed incrementally by the router in a session of its own (`flow/eco_route.tcl`), and times, swaps and fills again in a second pass on the routed result; it writes its last timing to `5_3_eco_timing.txt`, and its database is the one that `final` reads |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The flow stages, each run again only when the content of its inputs changes. `cts` builds the trees, balances the core-clock groups, gives each SRAM the clock tap with most hold that keeps 50 ps of setup at its inputs, orders the scan chains by the tree (`flow/scan_order.tcl`), repairs setup and repairs hold with delay cells (`flow/hold_fix.tcl`, 10 ps margin, six rounds); `route` is global routing, then port buffers, slew repair at 0.32 ns, hold repair on global-route parasitics at SS and FF and threshold swaps on failing setup paths (`flow/grt_post.tcl`; an incremental route that ends with overflow is followed by a whole global route), then the detailed router on twelve threads (at most 21 iterations); `eco` times the routed block on its extracted wires in each mode at each corner as sign-off does (`flow/eco_timing.tcl`, nine sessions side by side), swaps cells on setup paths under a 1 ps margin and drivers of pins over 0.30 ns to SLVT (no wire changes) round by round, then, only with `ECO_WIRE_PASSES` above its default of 0, mends what the swaps leave in a wire pass (delay cells at endpoints under 4 ps of hold in any mode at any corner, the loads of a net over 0.30 ns whose driver is already SLVT split over new buffers, a larger clock driver for register clock pins over 58 ps at TT, setup by sizing), legalised around locked cells and routed incrementally by the router in a session of its own (`flow/eco_route.tcl`), and times, swaps and fills again in a second pass on the routed result; it writes its last timing to `5_3_eco_timing.txt`, and its database is the one that `final` reads |
 | `make place-report` | Placed timing, cell mix, global route and the demand across the result-store channel mouth |
 | `make tree-report` | Failing setup and hold endpoints by kind (SRAM pin, flop, scan input, clock gate) on the clock tree as built, before any repair |
 | `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/vrs_slice.toml` (every mode and corner; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) and the project's own checks: scan shift simulation, four-state reset simulation, static IR per mode, routed utilization and SLVT share. Run 31, from an empty build folder with `SIGNOFF_ARGS="--record -j 12"`, took 2 h 11 min on fifteen cores (the route stage 4,853 s, the ECO, final and GDS stages 399 s, then the sign-off command and the own checks) |
