@@ -378,3 +378,13 @@ mode, unless the record says otherwise.
      - 0 router violations after six iterations (19,476 to 0)
      -
      - the test modes' port budgets in the flow's SDC and the global route's repairs take run 35's shift and port hold misses and its clock-leaf slew; the global route's swaps after its hold repair cost the tile banks' write data hold, which 060a7f3's hold guard keeps at +10.01 ps on the same tree (:doc:`r37_release_1_2`)
+   * - 38
+     - 013dd80
+     - sign-off (see record)
+     - +1.3
+     - 0
+     - -9.46 (func SS); -8.17 (func FF)
+     - 0
+     - 0 router violations after seven iterations (19,960 to 0)
+     - 8,609
+     - the mended RTL laid out on the 540-row outline; an incremental global route that ends with overflow is followed by a whole one; SIGNOFF OPEN on func hold at port paths and on one net's capacitance and one pin's slew, with every own check passing (:doc:`r38_mended_rtl`)

@@ -17,60 +17,68 @@ layout-picture` in run 31.
 
 ## Status
 
-Main holds the release 1.2 candidate: the same RTL, testbench and limits as
-release 1.1 on a 3:2 outline 2.9% smaller, 220.32 x 146.88 um (540 core
-rows), sized so that the routed block fills 55.5% to 56% of its core
-(floorplan document, Outline). Its first whole run, run 35 (commit d6c1fa0,
-one `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone with an
-empty build folder, from 18:37 UTC on 2026-12-23), did not pass the
-sign-off command: SIGNOFF FAIL, 25 checks passed and three failed on the
-routed block. The router ended at zero violations.
+Main holds the design on the release 1.2 outline, 540 core rows in a 3:2 die
+of 220.32 x 146.88 um (floorplan document, Outline), with two faults of the
+release 1.1 RTL mended (commit 79ff25f):
 
-- `electrical`: slew over 0.32 ns on 41 pins at FF (0.343 ns at worst), all
-  loads of one 99-load net in the density fetch;
-- `clocks`: two register clock pins at 63.4 ps of slew at TT against 60;
-- `slack`: setup -10.5 ps at func SS on 5 window endpoints after the ECO's
-  threshold swaps, and hold up to -8.9 ps on scan inputs (42 endpoints at
-  shift and capture FF, 2 to 4 in func).
+- A return captured at the edge that allocates its tag was taken as the new
+  quad's return, although that quad leaves on `quad_valid` only in the next
+  cycle. The ordering window now holds the tag allocated at each edge for one
+  cycle and matches no return to it, so such a return is dropped and its
+  credit given back, as for any tag that is not waiting (interface, Shaded
+  returns). This adds seven flops to the window's control.
+- The assertions that look back over several cycles (`writeback_latency` in
+  the back end, `return_ready` in the ordering window) compared samples from
+  before a short core reset with the cleared state after it, and stopped a
+  simulation after a legal core reset 0 or 1 cycles after a return. They now
+  hold only where every sample they read was taken outside a reset. This
+  changes no netlist.
 
-Each of these misses needed cells that change wires on the routed block.
-Run 36 tried to add them after routing, with an ECO wire pass and an
-incremental route, and gave no verdict: the incremental router took about as
-long as a whole route and stopped on DRT-1231 (run 36 record). The fixes
-now run at global route, before the detailed router, and the wire pass is
-off (run 37 record): the flow's SDC carries the test modes' port budgets,
-paths from input ports are held to 30 ps, output ports get delay cells,
-the slew repair aims 15% under the limit, the threshold swaps take paths
-within 15 ps of failing setup and leave hold delay cells alone, and clock
-leaves over 60 ps are upsized. Run 37, a whole `make signoff` of commit
-f2d906a on a clean clone with an empty build folder (from 07:04 UTC on
-2026-12-24), routed to zero violations, and its ECO, timed as sign-off
-times it, left setup -7.43 ps on 1 endpoint at func SS and hold -2.03 ps on
-4 tile-bank write inputs at func FF and -2.45 ps on one scan input at shift
-and capture FF (-34.6 ps on 38 and -8.9 ps on 42 in run 35), with no clock
-pin over 58 ps at TT and 40 pins over the ECO's 300 ps slew target on one
-net. The command gave SIGNOFF FAIL: slack and electrical stay open (slew 0.3334 ns on 32 pins of one net at FF), and clocks passed every item, failing only on its pending row, which is now removed. The write-data misses come from the global route's
-threshold swaps, which run after its hold repair: since commit 060a7f3 the
-swaps keep cells on paths under 20 ps of hold, and on run 37's tree the
-global route then reads func hold at FF at +10.01 ps where run 37 read
--4.25 ps (run 37 record; not yet a whole run). `signoff/pending` lists the
-misses with run 37's figures. The 1.2 target of the outline is not yet met
-by a signed-off run.
+The bench's `core_reset` and `credit_skew` runs carry a test of each
+(verification document, Returns across a reset and Stray returns at
+allocation), and both fail on the RTL before the mend.
 
-Release 1.1, the design and flow of commit a944503, stays the release. It
-passes the sign-off command (SIGNOFF PASS) and the project's own checks, but
-the design is not signed off, because one miss remains on the pending list
-(below). Release 1.1 was built and judged by run 31, one uninterrupted `make
-signoff SIGNOFF_ARGS="--record -j 12"` on a clean clone of a944503 with an
-empty build folder, from 11:51 to 14:03 UTC on 2026-12-23: SIGNOFF PASS for
-vrs_slice in func, shift and capture at SS, TT and FF (28 checks pass, 6 not
-applicable), and the own checks pass on the same routed database. It is
-rebuilt by `git clone`, `git checkout a944503` and `make signoff` in that
-checkout with an empty `build` folder. The timing models that its flow
-writes count the inputs' driving cell and the output load twice, 6.7 to 32.3
-ps at SS; run 32 wrote them again from run 31's database with the corrected
-views flow (`make views`, checked by `make views-model-check`), within 2.1 ps
-of the block's own timing at SS, TT and FF.
+Run 38 laid the mended RTL out on this outline with the flow of commit
+013dd80. `make gds` ran on a clean clone of 79ff25f with an empty build
+folder from 22:12 UTC on 2026-12-24, and its route stage ran again from the
+tree's database after the global route's handling of congestion was mended
+(run 38 record). `make signoff SIGNOFF_ARGS="--record -j 12"` then ran on a
+clean clone of d58e02e with that build folder, in which every flow stage was
+up to date. The router ended at zero violations, and the project's own
+checks passed on the routed block: scan shift (16 chains, 933 cycles), the
+four-state reset simulation on the RTL and on the routed netlist, static IR
+in each mode (func 1.30% on VDD), and the targets (routed utilization
+55.60%, SLVT share 11.93%, the die exactly 3:2 and 2.9% smaller than release
+1.1's, no smaller legal outline in the band). The sign-off command gave
+`SIGNOFF OPEN vrs_slice (not signed off): 26 passed; open: slack,
+electrical`:
+
+- `slack`: setup is met (+1.29 ps at func SS), and shift and capture meet
+  hold, but func hold misses by up to 9.46 ps at SS, 8.68 ps at TT and 8.17
+  ps at FF, on 2, 2 and 8 endpoints. The worst are the paths from
+  `scan_in[5]` and `scan_in[8]` to the first flops of their chains and from
+  `quad_credit` to its port register, whose clocks arrive 55 to 70 ps after
+  the register from which the ports' budgets count.
+- `electrical`: one AOI21x1 drives 23.57 fF against its 23.04 fF limit, and
+  one scan input sees 0.3204 ns of slew from its scan-link delay cell.
+
+Main is therefore not signed off, and it is not a release. `signoff/pending`
+lists both misses with run 38's figures.
+
+Release 1.1, the design and flow of commit a944503, stays the release. Its
+RTL has both faults above. It passes the sign-off command (SIGNOFF PASS) and
+the project's own checks, but the design is not signed off, because one miss
+remains on the pending list (below). Release 1.1 was built and judged by run
+31, one uninterrupted `make signoff SIGNOFF_ARGS="--record -j 12"` on a clean
+clone of a944503 with an empty build folder: SIGNOFF PASS for vrs_slice in
+func, shift and capture at SS, TT and FF (28 checks pass, 6 not applicable),
+and the own checks pass on the same routed database. It is rebuilt by `git
+clone`, `git checkout a944503` and `make signoff` in that checkout with an
+empty `build` folder. The timing models that its flow writes count the
+inputs' driving cell and the output load twice, 6.7 to 32.3 ps at SS; run 32
+wrote them again from run 31's database with the corrected views flow (`make
+views`, checked by `make views-model-check`), within 2.1 ps of the block's
+own timing at SS, TT and FF.
 
 The remaining miss is the pick rate of overlapping quads. With the ordering
 window's ready bit, a quad waits one cycle more behind an overlapping quad of
@@ -85,34 +93,30 @@ accept.
 Release 1.0.1 stays buildable from commit 30aea52 (run 28), and release 1.0
 from 0445818 (run 26).
 
-What the release 1.2 candidate changes, against release 1.1 (run 33 judged
-three floorplans at global route, run 35 is its whole run):
+What main changes against release 1.1, besides the RTL mends above:
 
 - The outline: 540 core rows in place of 548, derived from release 1.1's
-  routed area (floorplan document, Outline); `make targets` now fails
-  outside 55.5% to 56%, off an exact 3:2 die on the site and row grids, or
-  where a smaller legal outline would also land in the band.
-- The density buffer sits mirrored in the south-west corner, which run 31's
-  maps showed the cells did not use, with the AXI pins beside it. The old
-  position on the smaller die (trial 3) began the global route at -294.5 ps.
-- The chains: each leaf's path is shortened by reversals (55.4 mm of links
-  against 58.2 mm), and a register that launches a path within 50 ps of
-  failing at global route hands its scan link to a delay cell (19 links),
-  because trial 1's worst path carried a 29 um link on its launch net.
+  routed area (floorplan document, Outline). `make targets` fails outside
+  55.5% to 56%, off an exact 3:2 die on the site and row grids, or where a
+  smaller legal outline would also land in the band.
+- The density buffer sits mirrored in the south-west corner, with the AXI
+  pins beside it (run 33 record).
+- The chains: each leaf's path is shortened by reversals, and a register
+  that launches a path within 50 ps of failing at global route hands its
+  scan link to a delay cell.
 - The hand-off timing models are written without the inputs' driving cell
-  and compared with the block (run 32); the ECO stops after DRT-1231 in
-  place of routing again in the same session (run 34).
-- Run 35's misses are taken before the detailed router (run 37 record): the
-  flow's SDC adds the test modes' port budgets, against each group's scan
-  clock, to the functional ones, so that the tree's and the global route's
-  hold repairs see the ports' paths of shift and capture; the global
-  route's hold repair holds paths from input ports to 30 ps and puts delay
-  cells in front of output ports' buffers; its slew repair aims 15% under
-  0.32 ns; its threshold swaps take paths within 15 ps of failing setup,
-  leave hold delay cells alone and, since 060a7f3, cells on paths under 20
-  ps of hold; register clock pins over 60 ps there get a BUFx16f SLVT
-  leaf. The ECO's wire pass is off (its incremental route took about as
-  long as a whole route in run 36).
+  and compared with the block (run 32 record).
+- The flow's SDC adds the test modes' port budgets, against each group's
+  scan clock, to the functional ones, so that the tree's and the global
+  route's hold repairs see the ports' paths of shift and capture.
+- At global route, paths from input ports are held to 30 ps, output ports
+  get delay cells in front of their buffers, the slew repair aims 15% under
+  0.32 ns, and the threshold swaps take paths within 15 ps of failing setup
+  but leave hold delay cells and cells on paths under 20 ps of hold alone.
+  Register clock pins over 60 ps get a BUFx16f SLVT leaf, and an
+  incremental route that ends with overflow is followed by a whole global
+  route.
+- The ECO's wire pass is off (run 36 record).
 
 What changed since release 1.0.1 (30aea52, run 28): the hold buffering is
 taken back at its causes, with the RTL, the outline and the limits unchanged.
@@ -151,18 +155,16 @@ before the threshold swaps (run 28: -35.0), and the ECO swapped 28 cells
 
 What the flow does, in short: after the tree, the chains are ordered by the
 tree, each SRAM takes its clock tap, setup is repaired and hold is repaired
-with delay cells (5,568 in run 31); port buffers, slew repair at 0.32 ns,
-hold repair at SS and FF (389 cells) and 331 threshold swaps run after global
-route, so that the detailed router routes them once; the router converges to
-zero violations in five of its 21 allowed iterations; on the routed,
+with delay cells (5,372 in run 38). Port buffers, slew repair, hold repair at
+SS and FF (398 cells in run 38) and threshold swaps (489) run after global
+route, so that the detailed router routes them once. The router reached zero
+violations in seven of its 21 allowed iterations in run 38. On the routed,
 extracted block the ECO swaps cells to SLVT on paths within 1 ps of failing
-setup and on drivers of pins over 0.30 ns (28 cells in run 31, which changed
-no wire), then fills. A wire pass for what the swaps leave, with an
-incremental route (82eb7c6, run 36), is off since run 37.
+setup and on drivers of pins over 0.30 ns (3 cells in run 38, which changed
+no wire), then fills.
 
-Open items: the sign-off misses of the release 1.2 candidate (above, run
-37's figures) and the pick rate of overlapping quads, all in
-`signoff/pending`.
+Open items: the sign-off misses of main (above, run 38's figures) and the
+pick rate of overlapping quads, all in `signoff/pending`.
 
 `vrs_slice` is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -173,19 +175,19 @@ apply.
 |---|---|---|---|
 | Worst setup slack at SS, placed (5% OCV, 27 ps uncertainty, scan flops, chains and clock gates in) | no worse than -45 ps | +30.5 ps (placement parasitics, ideal clocks) | run 18, b30ec4b |
 | Window depth | multiple of 8 from 32 to 64, nearest 50,000 cells | 56 (47,915 synthesized cells) | run 1, 18f46d5 |
-| Outline | 3:2 at 56% routed utilization; since 1.2 a 3:2 die on the site and row grids at 55.5 to 56.0% (`make targets`) | 1.2 candidate: die 220.32 x 146.88 um (32,360.6 um2, 2.9% below 1.1), 540 rows, 55.64% routed, the smaller 538-row outline would give 56.06%; release 1.1: 223.56 x 149.04 um (33,319 um2), 54.04% | run 35, d6c1fa0 (not signed off); run 31, a944503 |
+| Outline | 3:2 at 56% routed utilization; since 1.2 a 3:2 die on the site and row grids at 55.5 to 56.0% (`make targets`) | main: die 220.32 x 146.88 um (32,360.6 um2, 2.9% below 1.1), 540 rows, 55.60% routed, the smaller 538-row outline would give 56.01%; release 1.1: 223.56 x 149.04 um (33,319 um2), 54.04% | run 38, 013dd80 (not signed off); run 31, a944503 |
 | Placed utilization | 50 to 56% (floorplan check) | 51.3% (cells 7,816 um2, macros 9,081 um2, core 32,918 um2) | run 26, 97c3888 |
 | Scan groups | flop counts within 10% of each other | 3,173 / 3,212 / 3,041 / 3,139 scan flops in groups 0 to 3, 5.6% apart (floorplan check on the placed database; group 0 includes the AXI-domain flops) | run 26, 97c3888 |
 | Scan chains | 16, four a group, none leaving its group | 16 chains of 760 to 803 flops (floorplan check), ordered by the clock tree since 1.1, described in the final scan chain description | run 31, a944503 |
 | `drain_cycles` | at most 272 | 265 | bench, cc007ba |
 | `quad_cycles` | at most 528 | 512 | bench, cc007ba |
 | Pick rate of overlapping quads | one coarse quad per cycle in each direction | 16 overlapping 1x1 quads picked in 31 cycles (`overlap_chain_cycles`); a deviation, open after three designs | bench, cc007ba; run 25 |
-| Sign-off verdict | SIGNOFF PASS | release 1.1: SIGNOFF PASS for vrs_slice: 28 checks pass, 6 not applicable, in one uninterrupted run from an empty build folder (run 31, a944503); 1.2 candidate: SIGNOFF FAIL, 25 pass, slack, clocks and electrical fail (run 35, d6c1fa0) | `make signoff`, runs 31 and 35 |
+| Sign-off verdict | SIGNOFF PASS | release 1.1: SIGNOFF PASS for vrs_slice: 28 checks pass, 6 not applicable, in one uninterrupted run from an empty build folder (run 31, a944503); main: SIGNOFF OPEN, 26 pass, slack and electrical open (run 38: flow of 013dd80, sign-off command on a clone of d58e02e) | `make signoff`, runs 31 and 38 |
 | Checks of the sign-off command | pass | lock, placement, size, structure, grid, design, equiv, bench (20 of 20), coverage (100% of lines and branches), mutants (100%), gatesim (24 of 24), electrical, parasitics, corners, slack, crossings, lvs (traced; the kit has no deck), macros, power, drc (0 violations beyond the rules that stock blocks break, on the sampled windows), ir, routing (0 router violations), rtl, exceptions, clocks, constrained, sdc, goals | `make signoff`, run 31, a944503 |
 | Setup and hold, routed, extracted | met at SS, TT and FF in func, shift and capture | met in every mode and corner: worst setup +5.51 ps (func SS; shift and capture +331.7 ps), worst hold +0.83 ps (func FF; shift and capture +1.28 ps); 80,291 endpoints timed (1.0.1: +3.35 and +0.50 ps) | `make signoff`, run 31, a944503 |
 | Static IR drop, functional peak | 2.4% per rail in the workload's peak window (the specification's 3% at 1.25 times that peak) | 1.15% on VDD, 1.29% on VSS (9.06 mV) at sign-off, 71.46 mW in the peak window 2379.3 to 2605.6 ns (it counts the SRAMs' Liberty power and their stated powers, integration notes, Power); own check at 1.25 times the mode's peak: func 1.08% / 1.15% at 47.5 mW, shift 0.43% / 0.38%, capture 0.43% / 0.38% (SRAM powers as stated, typical-only models: estimates) | `make signoff`, run 31, a944503 |
 | Slew, port buffers | 0.32 ns at SS; a buffer at every port | electrical check passes after 17 port buffers, slew repair at global route and 3 SLVT drivers in the ECO | `make signoff`, run 31, a944503 |
-| Routed utilization and SLVT share | 55.5 to 56% of the core (1.2); at most 35% SLVT cells | 1.2 candidate: 55.64% (standard cells 8,705.6 um2 with taps), SLVT 12.48% (6,668 of 53,435 cells); release 1.1: 54.04%, SLVT 13.00% | `make targets` on run 35's final database, d6c1fa0; run 31, a944503 |
+| Routed utilization and SLVT share | 55.5 to 56% of the core (1.2); at most 35% SLVT cells | main: 55.60% (standard cells 8,690.1 um2 with taps), SLVT 11.93% (6,298 of 52,784 cells); release 1.1: 54.04%, SLVT 13.00% | `make targets` on run 38's final database; run 31, a944503 |
 | Scan shift and reset | every chain shifts; no control output unknown after reset | 16 chains, 931 shift cycles on the routed netlist; 24 control outputs known after reset on the RTL and on the routed netlist | `make scan-shift`, `make reset-x`, run 31, a944503 |
 | Hold cells at global route | at most 2,150, half of 1.0.1's 4,309 | 389 (register 134, scan input 42, SRAM input 213; 22.6 um2), for 378 endpoints under the 10 ps margin in the first round (1.0.1: 3,637); 128 s | run 31, a944503; 1.0.1: run 28 |
 | Hold cells in all | as few as the causes allow | 5,957: 5,568 after the tree (register 1,865, scan input 118, SRAM 3,585; 374.1 um2) and 389 at global route, against 13,865 in 1.0.1 (9,556 + 4,309; register 2,249, scan input 6,668, SRAM 4,948; 1,024.1 um2) | run 31, a944503; run 29 for 1.0.1 |
