@@ -430,9 +430,9 @@ The block has one supply, VDD at a nominal 0.7 V, and its ground VSS. Its
 supply pins are the M9 straps of its grid, which run the height of the core in
 VDD and VSS pairs. A pair is two 1.9 um straps 1.2 um apart, and the pairs
 repeat every 6.25 um (an eighth of the bump pitch) across the core. In the
-placed database of release 1.2 there are 35 straps of each net, VDD from x =
-2.36 to 214.86 um and VSS from 5.46 to 217.96 um (Graciosa-VRS pins, Supply
-pins).
+placed database of run 38 (commit 013dd80) there are 35 straps of each net,
+VDD from x = 2.36 to 214.86 um and VSS from 5.46 to 217.96 um (Graciosa-VRS
+pins, Supply pins).
 
 The grid assumes bumps on a 50 um grid centred on the die, with 16 um pads.
 For this die that gives five columns and three rows, as on the 548-row die of
@@ -573,8 +573,7 @@ simulation of the netlists uses the project's model of it
 Deviations
 ----------
 
-The pending list of the sign-off holds one item, which the customer must
-accept. While it is listed, the block is not signed off.
+The customer must accept the deviation below.
 
 .. list-table::
    :header-rows: 1
